@@ -21,6 +21,18 @@ model = ["macros/fakeram7_256x32.v"]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.v"]
 
+# Register bits above the widest field are not stored.
+[[allow]]
+what = "unread_input"
+names = ["axi_wdata[11]", "axi_wdata[12]", "axi_wdata[13]", "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]", "axi_wstrb[2]", "axi_wstrb[3]"]
+reason = "the widest register field is 11 bits (the credit limits), so write data bits 31 to 11 and the strobes of bytes 2 and 3 have nothing to write"
+
+# The responses are always OKAY, and no register has a field above bit 26.
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_bresp[1]", "axi_rresp[0]", "axi_rresp[1]", "axi_rdata[27]", "axi_rdata[28]", "axi_rdata[29]", "axi_rdata[30]", "axi_rdata[31]"]
+reason = "every access completes with OKAY, and the highest field of any register (the snoop limit in LIMITS_ACTIVE) ends at bit 26, so read data bits 31 to 27 are always 0"
+
 # Test modes keep each interface's share of the period, at the 10 ns test clock.
 [[timing.port]]
 name = "fab_rx_*"
