@@ -30,7 +30,8 @@ Each edge of the block faces one neighbor.
      - ``clk`` at the south-west corner, ``clk_half_en``, resets, test, AXI4-Lite
 
 The pin layers and positions along each edge are given in Specification, Floorplan.
-The block's supply pins are on the M8 and M9 straps.
+The block's supply pins are its M9 straps, 1.6 um wide at a 10.8 um pitch for each net, which run the height of the block.
+Connect the chip grid to every strap, because the block's IR-drop figure assumes that every strap is fed along its length.
 The block's static IR-drop budget is its own, counted from those pins, and the chip grid's drop to them adds to it.
 
 Clocks

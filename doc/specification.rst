@@ -484,13 +484,33 @@ The first synthesis replaces this estimate, and the outline is derived again fro
      - From the first synthesis
    * - standard-cell area
      - about 7,000 um2
-     - to be measured: first synthesis
+     - 8,936 um2
    * - instances
      - about 48,000
-     - to be measured: first synthesis
+     - 72,048
    * - core width x height
      - 135 x 216 um
-     - to be derived from the first synthesis
+     - 143.424 x 228.960 um
+
+The second column is the synthesis of the frozen RTL (see RTL freeze), which gives this outline.
+
+.. list-table:: Outline at the RTL freeze
+   :header-rows: 1
+
+   * -
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - die
+     - 147.744
+     - 233.280
+     - 34,466
+   * - core
+     - 143.424
+     - 228.960
+     - 32,838
+
+Utilization at floorplan is 52.2%, and the die adds a 2.16 um margin on each side for the pins.
 
 Pins
 ~~~~
@@ -510,7 +530,8 @@ Macros and channels
 
 The four tag banks form a 2x2 group in the north-west corner, oriented MY so that their pins face east.
 A 5 um channel between the two columns gives the west column's pins their access.
-The group is 21.7 um wide and 84 um tall.
+The two banks of a column stand 2.16 um apart, because each bank's lowest read-data pin lies 0.048 um above its edge, nearer than the 0.072 um that M4 must keep from the bank below.
+The group is 21.7 um wide and 86.2 um tall.
 The allocator and the lookup pipeline sit east of the banks, under the lookup pins, and the unpacker sits beside the fabric pins in the west third.
 
 The data buffer forms two pairs toward the east edge.
@@ -530,6 +551,7 @@ Clock tree
 ----------
 
 The tree starts at the south-west corner and runs a trunk on M6 and M7 with a non-default rule toward the center, where it is balanced.
+The rule doubles the spacing and keeps the minimum width, because the kit forbids M6 and M7 wires whose width is an even multiple of the minimum.
 The SRAM clock pins get no macro tree of their own and hang on the register tree, which balances the macros with the registers that they exchange data with.
 
 .. list-table:: Clock tree targets
@@ -551,7 +573,8 @@ The figures come from each full sign-off run and from the project's own clock sk
 Power grid and IR drop
 ----------------------
 
-The grid has M1 and M2 followpins, sparse M5 and M6 straps, and M8 and M9 straps that carry the block's supply pins.
+The grid has M1 and M2 followpins, M5 and M6 straps at a 10.8 um pitch, and M7, M8 and M9 straps at a 10.8 um pitch, whose M9 pieces are the block's supply pins.
+At a 21.6 um pitch for M7 to M9, no M7 strap crossed the eastern header register file, and sign-off read a drop of 4.3% on VDD there (run 10 in runs/).
 Each macro's M4 power pins are joined to M5 by a macro grid.
 Signals use M1 to M7.
 
@@ -610,7 +633,14 @@ Macro area is 7,996 um2 in the kit's views.
 
 At ``TAGS`` = 768 and the RTL of the first placement that met 926 ps (run 04 in runs/), synthesis gives 72,048 instances and 8,936 um2 of cells.
 The floorplan script derives the outline from that area, the macros, 52% utilization and the 1.6:1 shape: a core of 143.424 x 228.960 um (52.2%) in a die of 147.744 x 233.280 um.
-The outline is recomputed from each synthesis until the RTL is frozen.
+The outline was recomputed from each synthesis until the RTL was frozen, and it now stays fixed.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 72ccbd1, and rtl/ has not changed since.
+From the freeze on, an RTL change needs a reason from a report, a review finding or a failing test, which its commit message and run record give.
+B0 keeps this RTL, and its changes are made by ECO on the routed A0 database.
 
 Protocol models
 ---------------

@@ -373,7 +373,7 @@ foreach {pattern master orientation flush_x flush_y} $rules {
 }
 check macro_count [expr {[llength [facts_of $facts macro]] == 10}] "[llength [facts_of $facts macro]] macros, 10 planned"
 
-# tag banks: two columns, stacked, a channel apart
+# tag banks: two columns a channel apart, each of two banks a gap apart
 set tag [lmap bank {0 1 2 3} {macro_fact $facts "u_tag_table/g_bank?$bank?.*"}]
 if {[llength [lsearch -all -exact $tag {}]] == 0} {
   set tag_gap [expr {[lindex $tag 2 3] - [lindex $tag 0 5]}]
@@ -381,8 +381,9 @@ if {[llength [lsearch -all -exact $tag {}]] == 0} {
     lappend macro_errors [format "tag bank columns stand %.3f um apart, wanted %.1f" $tag_gap $tag_channel]
   }
   foreach {upper lower} {0 1 2 3} {
-    if {abs([lindex $tag $upper 4] - [lindex $tag $lower 6]) > $slack} {
-      lappend macro_errors "tag banks $upper and $lower are not stacked"
+    set stack_gap [expr {[lindex $tag $upper 4] - [lindex $tag $lower 6]}]
+    if {abs($stack_gap - $tag_stack_gap) > $slack} {
+      lappend macro_errors [format "tag banks %d and %d stand %.3f um apart, wanted %.2f" $upper $lower $stack_gap $tag_stack_gap]
     }
   }
 }

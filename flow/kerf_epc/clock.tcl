@@ -247,13 +247,14 @@ while {$all_mean - $axi_mean > 12.0 && $padding < 20} {
 puts [format "clock: %d buffers ahead of %s, AXI registers at %.1f ps against a mean of %.1f ps" \
   $padding [$axi_gate getName] $axi_mean $all_mean]
 
-# route the trunk on M6 and M7 at double width and spacing
+# route the trunk on M6 and M7 at double spacing
+# The width stays at the minimum, because the kit's rules on M6 and M7 forbid a width that is an
+# even multiple of it (M6.W.3, M7.W.3). Double width broke them along the trunk.
 # The global router gives the clock layer range only to clock nets without register pins, which
 # are the trunk nets here and the roots of the gated trees. Leaves keep the signal layers.
 lassign [sort_tree_nets $clock_root] trunk_nets leaf_nets
 set trunk_layers {M6 M7}
 create_ndr -name clock_trunk \
-  -width [list M6 *2 M7 *2] \
   -spacing [list M6 *2 M7 *2]
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 foreach net $trunk_nets {

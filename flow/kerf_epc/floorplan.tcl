@@ -49,11 +49,13 @@ set core_top [expr {$die_margin + $core_height}]
 
 # place the tag table banks in the north-west corner
 # Two columns of two banks, mirrored so that their pins face east. The west column's pins face
-# the channel between the columns.
+# the channel between the columns. Each bank's lowest pin lies 0.048 um above its edge, nearer
+# than the 0.072 um that M4 keeps from a wide shape, so stacked banks stand a gap apart. Abutted,
+# the router left a spacing violation at that pin of each upper bank.
 set bank_width 8.36
 set bank_height 42.0
 set tag_columns [list $core_left [expr {$core_left + $bank_width + $tag_channel}]]
-set tag_rows [list [expr {$core_top - $bank_height}] [expr {$core_top - 2 * $bank_height}]]
+set tag_rows [list [expr {$core_top - $bank_height}] [expr {$core_top - 2 * $bank_height - $tag_stack_gap}]]
 foreach bank {0 1 2 3} {
   set inst [find_macro fakeram7_256x32 u_tag_table/g_bank?$bank?.*]
   place_macro_on_grid $inst [lindex $tag_columns [expr {$bank / 2}]] [lindex $tag_rows [expr {$bank % 2}]] MY
@@ -152,17 +154,19 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # build the core grid
-# M1 and M2 follow the rows; sparse M5 to M7 straps carry the current up to the M8 and M9 straps,
-# which hold the block's supply pins. The M6-M7 and M8-M9 vias get a wider cut pitch, because
-# the default arrays break the via spacing rules there.
+# M1 and M2 follow the rows; sparse M5 and M6 straps carry the current up to the M7 to M9 straps,
+# whose M9 pieces are the block's supply pins. The M6-M7 and M8-M9 vias get a wider cut pitch,
+# because the default arrays break the via spacing rules there. With M7 to M9 at a 21.6 um pitch,
+# no M7 strap crossed the high header queue half, and its supply dropped 4.3%; at 10.8 um every
+# macro has one within its width or beside it.
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layers
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 6.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 6.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

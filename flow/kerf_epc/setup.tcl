@@ -37,6 +37,7 @@ set die_margin 2.16
 set host_pin_span 120.0
 set credit_pin_span 4.0
 set tag_channel 5.0
+set tag_stack_gap 2.16
 set data_buffer_channel 15.0
 set header_queue_channel 5.0
 set macro_halo 2.0
