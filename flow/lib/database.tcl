@@ -32,3 +32,24 @@ proc report_dir {stage} {
   file mkdir $::build_dir/$stage/reports
   return $::build_dir/$stage/reports
 }
+
+# extract the routed wires and read them into both corners
+# The kit has one set of extraction rules, so both corners carry the same values. Each is read into
+# its own corner, because one SPEF read for both left fast-corner hold off.
+proc extract_corners {prefix} {
+  if {![info exists ::extraction_corner_defined]} {
+    define_process_corner -ext_model_index 0 X
+    set ::extraction_corner_defined 1
+  }
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  foreach corner {slow fast} {
+    write_spef ${prefix}_$corner.spef
+    if {![file exists ${prefix}_$corner.spef]} {
+      fail "extraction gave no parasitics for $corner; the database has no detailed routes"
+    }
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner ${prefix}_$corner.spef
+  }
+  step "extracted parasitics into ${prefix}_*.spef"
+}

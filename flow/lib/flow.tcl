@@ -1,7 +1,7 @@
 # Flow library
 
 set flow_lib_dir [file dirname [info script]]
-foreach part {platform database floorplan_tools reports pictures} {
+foreach part {platform database floorplan_tools reports pictures routing} {
   source $flow_lib_dir/$part.tcl
 }
 

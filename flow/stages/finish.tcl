@@ -4,8 +4,8 @@ source flow/lib/flow.tcl
 source flow/kerf_epc/setup.tcl
 set_thread_count $threads
 
-# load the routed database
-load_stage route
+# load the repaired database
+load_stage repair
 set ::clock_tree_built 1
 read_constraints func
 set reports [report_dir final]
@@ -68,20 +68,8 @@ if {[catch {exec klayout -zz \
 step "wrote $final_dir/$design.gds"
 
 # extract parasitics and write them for each corner
-# The kit has one set of extraction rules, so both corners carry the same values. Each is read
-# back into its own corner, because one SPEF read for both left fast-corner hold off.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-foreach corner {slow fast} {
-  write_spef $final_dir/${design}_$corner.spef
-  if {![file exists $final_dir/${design}_$corner.spef]} {
-    fail "extraction gave no parasitics for $corner; the database has no detailed routes"
-  }
-}
-foreach corner {slow fast} {
-  read_spef -corner $corner $final_dir/${design}_$corner.spef
-}
-step "extracted parasitics"
+extract_corners $final_dir/$design
+read_constraints func
 
 # report final timing at both corners
 report_timing $reports $period_ps

@@ -20,48 +20,12 @@ set grt_reports [report_dir route_grt]
 set block [ord::get_db_block]
 if {!$from_global} {
   # route the clock trunk on the layers of its non-default rule
-  set trunk_rule [$block findNonDefaultRule clock_trunk]
-  if {$trunk_rule eq "NULL"} {
-    fail "no clock_trunk rule in the clock tree database"
-  }
-  set trunk_layers {}
-  foreach layer [[ord::get_db_tech] getLayers] {
-    set rule [$trunk_rule getLayerRule $layer]
-    if {$rule ne "NULL" && [$rule getWidth] > [$layer getWidth]} {
-      lappend trunk_layers [$layer getName]
-    }
-  }
-  set_routing_layers -signal [join $signal_layers -] -clock [lindex $trunk_layers 0]-[lindex $trunk_layers end]
-  puts "route: signals on [join $signal_layers -], clock trunk on [lindex $trunk_layers 0]-[lindex $trunk_layers end]"
-
-  # route globally and fail on overflow
-  # A run that leaves overflow is not worth detailed routing, so the router stops there and the
-  # congestion map shows where.
-  proc route_globally {label arguments} {
-    utl::teeStringBegin
-    set failed [catch {global_route -verbose {*}$arguments} message]
-    set log [utl::teeStringEnd]
-    if {[regexp {Final congestion report:\n(.*?\nTotal[^\n]*)\n} $log -> table]} {
-      set handle [open $::grt_reports/overflow_$label.txt w]
-      puts $handle $table
-      close $handle
-      regexp -line {^Total.*\s(\d+)\s*$} $table -> overflow
-    }
-    if {$failed} {
-      save_stage route_grt ${::design}_failed
-      fail "global route ($label) stopped: $message"
-    }
-    if {[info exists overflow] && $overflow > 0} {
-      save_stage route_grt ${::design}_failed
-      fail "global route ($label) left $overflow overflow"
-    }
-    step "global route ($label): no overflow"
-  }
+  set_trunk_layers
 
   # route the whole design globally
   # Its extra iterations are bounded, because a run on an earlier tree was still in them after 80.
   # What overflow is left then stops the stage, and the congestion report shows where.
-  route_globally initial [list -congestion_iterations 30 -congestion_report_file $grt_reports/congestion.rpt]
+  route_globally initial [list -congestion_iterations 30 -congestion_report_file $grt_reports/congestion.rpt] $grt_reports route_grt
   save_pictures $build_dir/route_grt/pictures {layout congestion}
 
   # repair slew, capacitance and fanout on global-route parasitics
@@ -73,14 +37,15 @@ if {!$from_global} {
   global_route -start_incremental
   repair_design
   detailed_placement -max_displacement $detail_displacement
-  route_globally repair_design -end_incremental
+  route_globally repair_design -end_incremental $grt_reports route_grt
 
-  # bound the setup repair
-  # REPAIR_TNS_PCT and REPAIR_MAX_ITERATIONS bound how much repair does, for trial runs on
-  # placements that are far from closing.
-  set setup_options [list -repair_tns 100]
+  # bound the setup repair, with a margin for extraction
+  # Extraction read the host outputs 25 ps worse than the global-route estimate (runs 08 and 09),
+  # so repair aims 15 ps above zero. REPAIR_TNS_PCT and REPAIR_MAX_ITERATIONS bound how much repair
+  # does, for trial runs on placements that are far from closing.
+  set setup_options [list -setup_margin 15 -repair_tns 100]
   if {[info exists ::env(REPAIR_TNS_PCT)]} {
-    set setup_options [list -repair_tns $::env(REPAIR_TNS_PCT)]
+    set setup_options [list -setup_margin 15 -repair_tns $::env(REPAIR_TNS_PCT)]
   }
   if {[info exists ::env(REPAIR_MAX_ITERATIONS)]} {
     lappend setup_options -max_iterations $::env(REPAIR_MAX_ITERATIONS)
@@ -113,7 +78,7 @@ if {!$from_global} {
   # repair hold
   repair_timing -hold -hold_margin $hold_margin_ps -verbose
   detailed_placement -max_displacement $detail_displacement
-  route_globally repair_timing -end_incremental
+  route_globally repair_timing -end_incremental $grt_reports route_grt
   check_placement -verbose -report_file_name $grt_reports/check_placement.txt
 
   # report global-route timing and save
@@ -132,21 +97,15 @@ if {!$from_global} {
   }
 }
 
-# route the clock port net at the default width
-# Its double-width wire met the M7 pin at the die edge in shapes that the RECTONLY rule forbids,
-# which the router left as three violations.
+# route the clock port net without the trunk rule
+# Under an earlier double-width rule its wire met the M7 pin at the die edge in shapes that the
+# RECTONLY rule forbids, which the router left as three violations.
 [[$block findBTerm clk] getNet] setNonDefaultRule NULL
 
 # route in detail
-# The violations reached their floor by the ninth iteration and stayed there to the 64th, which
-# took another 15 minutes, so the router stops after 20. Antenna repair has nothing to act on in
-# this kit, which has no antenna rules and no diode, so a violation stops the stage.
-detailed_route \
-  -output_drc $reports/route_drc.rpt \
-  -drc_report_iter_step 5 \
-  -droute_end_iter 20 \
-  -verbose 1
-step "detailed route done"
+# Antenna repair has nothing to act on in this kit, which has no antenna rules and no diode, so a
+# violation stops the stage.
+route_in_detail $reports/route_drc.rpt
 save_stage route ${design}_unfilled
 set antenna_violations [check_antennas -report_file $reports/antenna.txt]
 if {$antenna_violations > 0} {
