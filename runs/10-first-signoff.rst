@@ -2,8 +2,9 @@ First sign-off of the final layout
 ==================================
 
 The layout of :doc:`09-final` (commit ``79a33e4``) was judged by ``signoff run signoff/kerf_epc.toml`` in four parts, each with its own ``--out``: ``--only timing`` (6 cores), ``--only decks``, ``--only layout`` and ``--only logic`` (4 cores each).
-The function group was not run on this layout.
 The parts took 25, 14, 9 and 6 minutes.
+A whole run with 8 cores then gave the same failures in 30 minutes, and also passed the function group: bench 15 of 15 items, coverage, mutants, gatesim 24 of 24 items on the synthesized and final netlists, and the four goals.
+Its ``record`` check stopped with an error, because runs/signoff.csv had no row yet.
 
 From the four logs::
 
