@@ -3,19 +3,22 @@
 CTS_DB := $(PNR_DIR)/cts/$(DESIGN).odb
 ROUTE_DB := $(PNR_DIR)/route/$(DESIGN).odb
 REPAIR_DB := $(PNR_DIR)/repair/$(DESIGN).odb
+VT_DB := $(PNR_DIR)/vt_swap/$(DESIGN).odb
 FINAL_DB := $(PNR_DIR)/final/$(DESIGN).odb
 FINAL_NETLIST := $(PNR_DIR)/final/$(DESIGN).v
 TIMING_MODELS := $(PNR_DIR)/final/$(DESIGN)_slow.lib $(PNR_DIR)/final/$(DESIGN)_fast.lib
 OWN_CHECKS := $(BUILD)/own-checks
 OWN_OPENROAD := PNR_DIR=$(PNR_DIR) PNR_THREADS=$(PNR_THREADS) openroad -no_init -exit
 
-.PHONY: cts route repair final own-checks own-checks-self-test
+.PHONY: cts route repair vt-swap final own-checks own-checks-self-test
 
 cts: $(CTS_DB)
 
 route: $(ROUTE_DB)
 
 repair: $(REPAIR_DB)
+
+vt-swap: $(VT_DB)
 
 final: $(FINAL_DB) $(TIMING_MODELS)
 
@@ -32,7 +35,12 @@ $(REPAIR_DB): $(ROUTE_DB) $(FLOW_LIB) flow/stages/repair.tcl
 	mkdir -p $(@D)
 	$(PIPEFAIL) $(OPENROAD) flow/stages/repair.tcl 2>&1 | tee $(@D)/repair.log
 
-$(FINAL_DB): $(REPAIR_DB) flow/stages/finish.tcl
+# take the last misses by threshold swaps, which move no wire
+$(VT_DB): $(REPAIR_DB) $(FLOW_LIB) flow/stages/vt_swap.tcl
+	mkdir -p $(@D)
+	$(PIPEFAIL) $(OPENROAD) flow/stages/vt_swap.tcl 2>&1 | tee $(@D)/vt_swap.log
+
+$(FINAL_DB): $(VT_DB) flow/stages/finish.tcl
 	mkdir -p $(@D)
 	$(PIPEFAIL) $(OPENROAD) flow/stages/finish.tcl 2>&1 | tee $(@D)/final.log
 

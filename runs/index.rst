@@ -119,3 +119,13 @@ Instances count standard cells without tap cells and macros.
      - 2
      - 80,117
      - 11,029
+   * - :doc:`10-first-signoff`
+     - ``79a33e4``, layout of 09
+     - sign-off of the final layout
+     - -27.2 (sign-off, output ports)
+     - -2.72 (output ports)
+     - -5.5 (FF, test modes)
+     - 0
+     - 42 deck markers (72 of 360 windows), 2 router markers
+     - 80,117
+     - 11,029

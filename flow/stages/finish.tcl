@@ -5,7 +5,7 @@ source flow/kerf_epc/setup.tcl
 set_thread_count $threads
 
 # load the repaired database
-load_stage repair
+load_stage vt_swap
 set ::clock_tree_built 1
 read_constraints func
 set reports [report_dir final]
