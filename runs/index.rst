@@ -129,3 +129,13 @@ Instances count standard cells without tap cells and macros.
      - 42 deck markers (72 of 360 windows), 2 router markers
      - 80,117
      - 11,029
+   * - :doc:`11-second-pass`
+     - ``f4960df``, netlist of ``72ccbd1``
+     - final: GDS, netlists, SPEF, timing models
+     - -42.3 (extracted)
+     - -0.078
+     - +4.0 (SS)
+     - 0
+     - 0 (router)
+     - 80,102 (global route)
+     - 11,008 (global route)
