@@ -139,3 +139,13 @@ Instances count standard cells without tap cells and macros.
      - 0 (router)
      - 80,102 (global route)
      - 11,008 (global route)
+   * - :doc:`12-second-signoff`
+     - ``e061c09``, layout of 11
+     - sign-off of the final layout
+     - -43.1 (sign-off)
+     - -0.079
+     - met at SS and FF in every mode
+     - 0
+     - 20,041 deck markers (72 of 360 windows), from lost router patches
+     - 80,102 (global route)
+     - 11,008 (global route)

@@ -8,14 +8,14 @@ The block is implemented flat in the ASAP7 kit with ten SRAM macros, for 1.08 GH
 
 **Status: not signed off.** The RTL is frozen at commit `72ccbd1`.
 The final layout of run 11 is routed with no router violation and misses 926 ps by 42.3 ps on 2 endpoints with extracted parasitics.
-The whole `signoff` run on the layout before it (run 10) failed slack, slew, clock slew, DRC, routing, IR drop and structure, and every fix that it called for is in run 11.
+The whole `signoff` run on that layout (run 12) fails setup, slew, DRC and LVS. The DRC and LVS failures come from router patches that the repair stage drops before it saves the database; IR drop, hold in every mode and the trunk's DRC now pass.
 The layout figures come from the netlist of commit `72ccbd1` and the scripts of commit `f4960df` (run 11) unless the row names another run. The function figures come from the testbench at the commit of this README.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Main clock, A0 | 926 ps at SS, 5% OCV, 3% uncertainty | WNS -42.3 ps, TNS -0.078 ns, 2 endpoints on the extracted final layout; +1.4 ps at global route | run 11 |
+| Main clock, A0 | 926 ps at SS, 5% OCV, 3% uncertainty | WNS -43.1 ps, 2 endpoints at sign-off; +1.4 ps at global route | runs 11 and 12 |
 | Main clock, B0 read on the A0 placement | 889 ps | WNS -24.4 ps at placement; +0.1 ps after LVT sizing | runs 04 and 06 |
-| Hold | met at SS and FF | +4.0 ps at SS on the final layout; at FF on the layout of run 09, -5.5 ps in the test modes (AXI inputs) | runs 10 and 11 |
+| Hold | met at SS and FF | met in func, shift and capture at SS, TT and FF | run 12 |
 | Host flit interval | one flit every 4 cycles | 4 cycles | bench `test=workload` |
 | Lookup latency | fixed, at most 5 cycles | 4 cycles | bench `test=workload` |
 | Transit, fabric to host, uncontended | at most 12 cycles | 9 cycles | bench `test=transit` |
@@ -25,13 +25,14 @@ The layout figures come from the netlist of commit `72ccbd1` and the scripts of 
 | Clock insertion delay and skew | at most 350 ps and 80 ps | SS 307.3 ps and 44.6 ps, FF 201.5 ps and 31.9 ps, on the layout of run 09 | run 09, `make own-checks` |
 | Port registers from the mean clock arrival | within 30 ps | 23.1 ps | run 10 |
 | Clock-pin slew at TT | at most 60 ps | 61.6 ps at one flop | run 10 |
-| Slew | Liberty's 320 ps | 24 pins over on the final layout | run 11 |
+| Slew | Liberty's 320 ps | 22 pins over at SS, worst 363.4 ps | run 12 |
 | Detailed route | no violation | 0 | run 11 |
-| DRC deck | no class beyond a stock block's | 42 markers of M6.W.3 and M7.W.3 on the trunk, fixed by the new rule and not yet checked | runs 10 and 11 |
-| Static IR drop | 3% per rail | 4.3% VDD, 3.9% VSS before the denser grid; not yet checked on it | runs 10 and 11 |
-| LVS, equivalence, RTL match, crossings | pass | pass | run 10 |
+| DRC deck | no class beyond a stock block's | trunk markers gone; 20,041 markers of M2, M3 and V1 rules where router patches are missing from the GDS | runs 10 and 12 |
+| Static IR drop | 3% per rail | pass on both rails (4.3% and 3.9% before the denser grid) | runs 10 and 12 |
+| LVS | pass | 15 router patches of the database missing from the GDS | run 12 |
+| Equivalence, RTL match, crossings, structure | pass | pass | run 12 |
 | Scan shift through 16 chains, four-state netlist after reset | pass | both pass on the final netlist of run 09 | run 09 |
-| Gate-level testbench, synthesized and final netlists | pass from random starts | 24 of 24 items | run 10 |
+| Gate-level testbench, synthesized and final netlists | pass from random starts | 24 of 24 items | run 12 |
 | Testbench | 12 runs pass | 12 of 12 | `make bench` |
 | Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | `make mutants` |
 | Line and branch coverage | 90% | 100% and 100% | `signoff run --only coverage` |
@@ -75,7 +76,8 @@ Make `build/` a link to a cache folder before long runs, since a run rewrites it
 
 - Setup misses 926 ps by 42.3 ps on the final layout, on the two clock-gate enables behind `fab_rx_valid`, where the last repair round put a hold delay cell (run 11). 24 pins are just over the slew limit.
 - The repair stage routes the whole block again in each round, which moves the worst slack by 5 to 50 ps. An ECO route of only the changed nets stopped on guides that missed the pins of 14,700 nets.
-- The whole `signoff` run has not been repeated on the final layout of run 11, so the fixes for DRC, IR drop, the test-mode hold and the clock-pin slew are not yet confirmed, and runs/signoff.csv has no row.
+- The repair stage saves its database after extraction, which drops the router's patches, so DRC and LVS fail on the GDS (run 12). Each round must save before it extracts, and the threshold swaps must be applied to a database read without extraction.
+- Every sign-off miss stands in signoff/pending with its figure.
 - `make formal` fails: the induction step of the tag allocator proof is undecided after 900 s (signoff/pending).
 - The instance count is 67% above the plan's 48,000 at the smallest accepted `TAGS`; see Specification, Tag pool size.
 - B0 is not started.
