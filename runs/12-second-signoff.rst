@@ -22,7 +22,7 @@ From the command's log::
 Against :doc:`10-first-signoff`, the fixes held where they were checked.
 IR drop now passes on both rails with M7 to M9 at a 10.8 um pitch.
 The M6.W.3 and M7.W.3 markers of the trunk are gone, and the hold of the AXI inputs in the test modes and the setup of the host outputs pass at every corner.
-Lock, size, structure, design, bench, placement, coverage, equiv, crossings, grid, gatesim (24 of 24 items), power, macros, parasitics, corners, mutants and rtl passed.
+Lock, size, structure, design, bench, placement, coverage, equiv, crossings, grid, gatesim (24 of 24 items), power, macros, parasitics, corners, mutants, rtl, exceptions, clocks (18 of 18 items, so the clock-pin slew of run 10 is gone), constrained and sdc passed.
 
 The DRC and LVS failures are new, and they come from the repair stage.
 It extracts each round's wires in the session that routed them and saves the database at the end, and extraction drops the router's patches, as the routing stage's own order (save, then extract) already allowed for.
