@@ -10,6 +10,11 @@ From the command's log::
            fail setup/func/SS: -0.043053 ns (at least 0), fab_rx_valid to u_fabric_ingress/u_ingress_gate/u_cell/ENA; 2 of 23863 endpoints miss, by 0.07927 ns in all
    FAIL  electrical   10 of 19 items passed, 851 s
            fail slew/func/SS: 22 pins over; worst u_data_buffer/g_bank[1].u_ram_high/place5278/A 0.3634 ns (at most 0.32), u_unpacker/_23980_/B2 0.3425 ns (at most 0.32)
+   FAIL  routing      5 of 22 items passed, 2010 s
+           fail rules/Corner_Spacing/M2: 2021 in .../routing/violations.txt: alloc_class[2] and u_tag_allocator/_11044_ at 41.427 157.041 um, ...
+           fail rules/Corner_Spacing/M3: 7272 in .../routing/violations.txt: ...
+           fail rules/Corner_Spacing/M4: 2292 in .../routing/violations.txt: ...
+   SIGNOFF FAIL kerf_epc (not signed off): 23 passed; failed: routing, drc, lvs, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
    FAIL  lvs          6 of 7 items passed, 329 s
            fail gds/wires: 15 wires, vias or pins of the database are missing from the GDS: on M2 at 56.994 34.983 um, ...
    FAIL  drc          2 of 8 items passed, 901 s
@@ -24,11 +29,12 @@ IR drop now passes on both rails with M7 to M9 at a 10.8 um pitch.
 The M6.W.3 and M7.W.3 markers of the trunk are gone, and the hold of the AXI inputs in the test modes and the setup of the host outputs pass at every corner.
 Lock, size, structure, design, bench, placement, coverage, equiv, crossings, grid, gatesim (24 of 24 items), power, macros, parasitics, corners, mutants, rtl, exceptions, clocks (18 of 18 items, so the clock-pin slew of run 10 is gone), constrained and sdc passed.
 
-The DRC and LVS failures are new, and they come from the repair stage.
+The routing, DRC and LVS failures are new, and they come from the repair stage.
 It extracts each round's wires in the session that routed them and saves the database at the end, and extraction drops the router's patches, as the routing stage's own order (save, then extract) already allowed for.
-The GDS therefore lacks 15 patch shapes, and the vias and corners that they mended break the M2, M3 and V1 rules.
+The database and the GDS therefore lack the patch shapes, and the vias and corners that they mended break the M2, M3, M4 and V1 rules.
 The fix is to save each round's database before its extraction, and to apply the threshold swaps to a database that was read without extraction.
 It was not made in this run, and the next full run must show it.
 
 The setup miss and the slew misses are those of :doc:`11-second-pass`.
 Every miss stands in signoff/pending with its figure.
+The run took 34 minutes with 8 cores and wrote its 17 figures to runs/signoff.csv, so its ``record`` check was not compared.

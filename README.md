@@ -8,7 +8,7 @@ The block is implemented flat in the ASAP7 kit with ten SRAM macros, for 1.08 GH
 
 **Status: not signed off.** The RTL is frozen at commit `72ccbd1`.
 The final layout of run 11 is routed with no router violation and misses 926 ps by 42.3 ps on 2 endpoints with extracted parasitics.
-The whole `signoff` run on that layout (run 12) fails setup, slew, DRC and LVS. The DRC and LVS failures come from router patches that the repair stage drops before it saves the database; IR drop, hold in every mode and the trunk's DRC now pass.
+The whole `signoff` run on that layout (run 12) ends SIGNOFF FAIL with 23 checks passed and setup, slew, routing, DRC and LVS failed. The routing, DRC and LVS failures come from router patches that the repair stage drops before it saves the database; IR drop, hold in every mode and the trunk's DRC now pass.
 The layout figures come from the netlist of commit `72ccbd1` and the scripts of commit `f4960df` (run 11) unless the row names another run. The function figures come from the testbench at the commit of this README.
 
 | Target | Specification | Measured | Run |
@@ -76,7 +76,7 @@ Make `build/` a link to a cache folder before long runs, since a run rewrites it
 
 - Setup misses 926 ps by 42.3 ps on the final layout, on the two clock-gate enables behind `fab_rx_valid`, where the last repair round put a hold delay cell (run 11). 24 pins are just over the slew limit.
 - The repair stage routes the whole block again in each round, which moves the worst slack by 5 to 50 ps. An ECO route of only the changed nets stopped on guides that missed the pins of 14,700 nets.
-- The repair stage saves its database after extraction, which drops the router's patches, so DRC and LVS fail on the GDS (run 12). Each round must save before it extracts, and the threshold swaps must be applied to a database read without extraction.
+- The repair stage saves its database after extraction, which drops the router's patches, so routing, DRC and LVS fail (run 12). Each round must save before it extracts, and the threshold swaps must be applied to a database read without extraction.
 - Every sign-off miss stands in signoff/pending with its figure.
 - `make formal` fails: the induction step of the tag allocator proof is undecided after 900 s (signoff/pending).
 - The instance count is 67% above the plan's 48,000 at the smallest accepted `TAGS`; see Specification, Tag pool size.
