@@ -38,3 +38,16 @@ It was not made in this run, and the next full run must show it.
 The setup miss and the slew misses are those of :doc:`11-second-pass`.
 Every miss stands in signoff/pending with its figure.
 The run took 34 minutes with 8 cores and wrote its 17 figures to runs/signoff.csv, so its ``record`` check was not compared.
+
+The own checks that ``make signoff`` ran next all passed (exit status 0)::
+
+   clock_report: 11243 sinks, mean arrival 269.8 ps, insertion 308.5 ps at u_fabric_ingress/ingress_data[786]$_DFF_P_/CLK
+   clock_report: skew 43.5 ps (late arrivals 265.1 to 308.5 ps)
+   clock_report: largest port-register offset -22.5 ps, 0 over 30 ps
+   clock_report: 11243 sinks, mean arrival 170.7 ps, insertion 201.0 ps at u_tag_table/g_bank[0].u_sram/u_macro/clk
+   clock_report: largest port-register offset +15.1 ps, 0 over 30 ps
+   slvt_share: SLVT 1.22% against the plan's 20% and the cap of 32%
+   scan_shift: PASS, every chain shifts
+   xprop: PASS, no control output unknown after reset
+
+The target then ended with ``signoff: FAIL``, because the command did not say SIGNOFF PASS.

@@ -21,9 +21,9 @@ The layout figures come from the netlist of commit `72ccbd1` and the scripts of 
 | Transit, fabric to host, uncontended | at most 12 cycles | 9 cycles | bench `test=transit` |
 | Instances | about 48,000 | 80,102 cells at global route (72,048 at synthesis), with `TAGS` at 768 | runs 01 and 11 |
 | Utilization at floorplan | 52% | 52.2% (core 143.424 x 228.960 um) | run 11, `check_floorplan` |
-| SLVT share | at most 32% (plan: 20% for A0) | 1.2% on the final layout | run 11 |
-| Clock insertion delay and skew | at most 350 ps and 80 ps | SS 307.3 ps and 44.6 ps, FF 201.5 ps and 31.9 ps, on the layout of run 09 | run 09, `make own-checks` |
-| Port registers from the mean clock arrival | within 30 ps | 23.1 ps | run 10 |
+| SLVT share | at most 32% (plan: 20% for A0) | 1.22% on the final layout | run 12, `make own-checks` |
+| Clock insertion delay and skew | at most 350 ps and 80 ps | SS 308.5 ps and 43.5 ps, FF 201.0 ps and 32.1 ps | run 12, `make own-checks` |
+| Port registers from the mean clock arrival | within 30 ps | -22.5 ps at SS, +15.1 ps at FF | run 12, `make own-checks` |
 | Clock-pin slew at TT, clock checks | at most 60 ps | clocks check passes 18 of 18 items (61.6 ps at one flop in run 10) | run 12 |
 | Slew | Liberty's 320 ps | 22 pins over at SS, worst 363.4 ps | run 12 |
 | Detailed route | no violation | 0 | run 11 |
@@ -31,7 +31,7 @@ The layout figures come from the netlist of commit `72ccbd1` and the scripts of 
 | Static IR drop | 3% per rail | pass on both rails (4.3% and 3.9% before the denser grid) | runs 10 and 12 |
 | LVS | pass | 15 router patches of the database missing from the GDS | run 12 |
 | Equivalence, RTL match, crossings, structure | pass | pass | run 12 |
-| Scan shift through 16 chains, four-state netlist after reset | pass | both pass on the final netlist of run 09 | run 09 |
+| Scan shift through 16 chains, four-state netlist after reset | pass | both pass on the final netlist | run 12, `make own-checks` |
 | Gate-level testbench, synthesized and final netlists | pass from random starts | 24 of 24 items | run 12 |
 | Testbench | 12 runs pass | 12 of 12 | `make bench` |
 | Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | `make mutants` |
