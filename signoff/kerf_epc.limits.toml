@@ -3,7 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size is about 48,000 instances; the ceiling is twice that.
+# Planned size was about 48,000 instances; the ceiling is twice that.
+# Synthesis of the frozen RTL gave about 72,000 at the smallest accepted TAGS.
 cells = 96000
 
 [limits]
@@ -115,3 +116,9 @@ max = 12
 [[goal]]
 figure = "macro_area_um2"
 min = 8190
+
+# Outline at the 52% starting utilization, fixed at RTL freeze:
+# die 147.744 x 233.280 um (core 143.424 x 228.960 um). A0 and B0 share it.
+[[goal]]
+figure = "die_area_um2"
+max = 34466
