@@ -342,6 +342,10 @@ Paths between ``clk`` and ``clk_axi`` are single-cycle synchronous paths and are
 
 In shift and capture the AXI clock gate is forced open and the reset synchronizers are bypassed.
 Every wide register with an enable is clock-gated by an ICG cell behind the ``clock_gate`` wrapper.
+The ingress and skid registers are the exception to gating on a load.
+Their gates open from registered state alone, so that ``fab_rx_valid`` reaches no clock-gate enable.
+The ingress gate opens whenever the ingress register is free, and the skid gate whenever the skid register is empty and the ingress register is held.
+A register that opens without a load takes the values on the pins while its valid flag stays low, and nothing reads it then.
 
 Setup uncertainty is 3% of the period and hold uncertainty 8 ps.
 OCV is 5% early and late.
@@ -427,6 +431,9 @@ A stage added anywhere between the ingress register and the host output register
 The fabric's input delay is half the period, so at 889 ps about 435 ps remain after the ingress register's setup time.
 The setup uncertainty (27 ps), the 5% late derate and the port register's offset from the mean clock arrival (up to 30 ps) also come out of this.
 What is left holds the slot-kind decode and the wire from the west pins.
+No fabric input may reach a clock-gate enable.
+The ingress gate drives about 1,100 registers and sits near the root of the tree, where its clock pin sees the edge about 150 ps before the mean register arrival, and the ICG needs 44 ps of setup at SS.
+With the enable taken from ``fab_rx_valid``, that path missed setup by 43 ps at 926 ps on the second full layout.
 
 The header queue read and the pack steering share one cycle.
 The kit's typical view of the register file gives 218 ps from ``rclk`` to ``rdata_out``, and the 10% derate makes it 240 ps.

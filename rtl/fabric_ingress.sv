@@ -36,12 +36,14 @@ module fabric_ingress
 
   logic                             skid_valid;
   logic                             skid_load;
+  logic                             skid_open;
   logic                             skid_clk;
   logic [HALF_SLOTS-1:0][1:0]       skid_kind;
   logic [HALF_BITS-1:0]             skid_data;
 
   logic                             ingress_free;
   logic                             ingress_load;
+  logic                             ingress_open;
   logic                             ingress_clk;
 
   logic                             arrival_has_header;
@@ -111,10 +113,18 @@ module fabric_ingress
     end
   end
 
+  // open the register clocks from registered state
+  // The gates' enables never see fab_rx_valid. The ingress gate drives about 1,100 registers and
+  // sits near the root of the tree, so an enable from the pins had less time than any other input
+  // path and missed setup by 43 ps. A register that opens without a load takes whatever is on the
+  // pins, and its valid flag stays low, so nothing reads it.
+  assign skid_open = !skid_valid && !ingress_free;
+  assign ingress_open = ingress_free;
+
   // skid register
   clock_gate u_skid_gate (
     .clk(clk),
-    .enable(skid_load || !rst_n),
+    .enable(skid_open || !rst_n),
     .test_enable(scan_en),
     .gated_clk(skid_clk)
   );
@@ -128,7 +138,7 @@ module fabric_ingress
   // ingress register
   clock_gate u_ingress_gate (
     .clk(clk),
-    .enable(ingress_load || !rst_n),
+    .enable(ingress_open || !rst_n),
     .test_enable(scan_en),
     .gated_clk(ingress_clk)
   );
