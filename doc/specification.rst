@@ -648,7 +648,9 @@ The outline was recomputed from each synthesis until the RTL was frozen, and it 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 72ccbd1, and rtl/ has not changed since.
+The RTL was first frozen at commit 72ccbd1.
+One change followed, for the setup miss of the fabric valid at the ingress clock gates that the sign-off of the second layout reported (runs 12 and 13 in runs/): the ingress and skid gates open from registered state.
+The RTL is now frozen at commit afc126b, and rtl/ has not changed since.
 From the freeze on, an RTL change needs a reason from a report, a review finding or a failing test, which its commit message and run record give.
 B0 keeps this RTL, and its changes are made by ECO on the routed A0 database.
 

@@ -72,3 +72,9 @@ own-checks-self-test: $(FINAL_DB)
 route-detail: $(PNR_DIR)/route_grt/$(DESIGN).odb
 	mkdir -p $(PNR_DIR)/route
 	$(PIPEFAIL) ROUTE_FROM_GLOBAL=1 $(OPENROAD) flow/stages/route.tcl 2>&1 | tee $(PNR_DIR)/route/route_detail.log
+
+# B0 headroom by path group on the routed layout, at the B0 period
+.PHONY: raise-read
+raise-read: $(FINAL_DB) flow/stages/raise_read.tcl
+	mkdir -p $(PNR_DIR)/raise_read
+	$(PIPEFAIL) $(OPENROAD) flow/stages/raise_read.tcl 2>&1 | tee $(PNR_DIR)/raise_read/raise_read.log

@@ -149,3 +149,13 @@ Instances count standard cells without tap cells and macros.
      - 20,041 deck markers (72 of 360 windows), from lost router patches
      - 80,102 (global route)
      - 11,008 (global route)
+   * - :doc:`13-b0-headroom`
+     - ``afc126b`` scripts, layout of 11
+     - B0 read of the final layout at 889 ps (setup at SS only)
+     - -60.8 (889 ps, extracted)
+     - -0.642
+     - not read
+     - 0
+     - n/a
+     - 80,102 (global route)
+     - 11,008 (global route)

@@ -6,7 +6,7 @@ The block is implemented flat in the ASAP7 kit with ten SRAM macros, for 1.08 GH
 
 ![Final layout](runs/pictures/final_layout.png)
 
-**Status: not signed off.** The RTL is frozen at commit `72ccbd1`.
+**Status: not signed off.** The RTL is frozen at commit `afc126b`.
 The final layout of run 11 is routed with no router violation and misses 926 ps by 42.3 ps on 2 endpoints with extracted parasitics.
 The whole `signoff` run on that layout (run 12) ends SIGNOFF FAIL with 23 checks passed and setup, slew, routing, DRC and LVS failed. The routing, DRC and LVS failures come from router patches that the repair stage drops before it saves the database; IR drop, hold in every mode and the trunk's DRC now pass.
 The layout figures come from the netlist of commit `72ccbd1` and the scripts of commit `f4960df` (run 11) unless the row names another run. The function figures come from the testbench at the commit of this README.
