@@ -53,3 +53,19 @@ proc extract_corners {prefix} {
   }
   step "extracted parasitics into ${prefix}_*.spef"
 }
+
+# extract a saved database in a session of its own and read its wires into both corners
+# Extraction drops the router's patches from the database in memory, so a session that edits and
+# saves the database never extracts it.
+proc read_extracted {db prefix} {
+  set spef $prefix.spef
+  step "extracting $db"
+  if {[catch {exec env EXTRACT_DB=$db EXTRACT_SPEF=$spef PNR_THREADS=$::threads \
+      openroad -no_init -exit flow/stages/extract.tcl > $prefix.extract.log 2>@1} message]} {
+    fail "extraction of $db stopped, see $prefix.extract.log: $message"
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  step "read parasitics from $spef"
+}

@@ -4,16 +4,15 @@ source flow/lib/flow.tcl
 source flow/kerf_epc/setup.tcl
 set_thread_count $threads
 
-# load the repaired database and extract it
+# load the repaired database and its extracted wires
 # A cell and its SLVT twin share their outline and pins in this kit, so a swap moves no wire and
-# the extracted parasitics stay valid. Each full route of the repair stage moved the worst slack
-# by 5 to 10 ps, so the last misses are taken here without routing again.
+# the extracted parasitics stay valid. The last misses are taken here without routing again.
 load_stage repair
 set ::clock_tree_built 1
 set reports [report_dir vt_swap]
 set vt_dir $build_dir/vt_swap
 set block [ord::get_db_block]
-extract_corners $vt_dir/$design
+read_extracted [stage_file repair] $vt_dir/$design
 read_constraints func
 report_timing $reports before
 set db [ord::get_db]
