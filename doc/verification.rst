@@ -68,7 +68,7 @@ The figures are from commit ``1250043`` unless the row says otherwise.
      - both pass, and each of 19 seeded faults is caught
      - ``make model``
    * - formal proof of the tag allocator
-     - undecided: the base case passes, the induction step times out after 900 s
+     - undecided: abc pdr times out after 3,000 s at ``TAGS`` = 768, and smtbmc induction with Z3 after 1,800 s; ``lookup_fault`` is caught at the lookup-bank assertion
      - ``make formal``
 
 Surviving mutants
@@ -96,3 +96,5 @@ Known limits
 The tag sweeps reach a fault that shows on a lookup of a free tag or on the first lookup of a busy one.
 A fault that needs a second answer due on one particular tag is reached only at random.
 The formal proof is meant to cover the allocator for every tag, and it is not finished.
+An earlier harness left the allocator's ``lookup_bank_next`` input unconnected, so earlier attempts proved nothing about the lookup's bank.
+The harness now registers the lookup request as the lookup port does, and checks grants only out of reset, because a grant in a reset cycle changes no state.

@@ -11,8 +11,8 @@ module tag_allocator_props
   input logic [1:0][3:0]  alloc_class,
   input logic [1:0][11:0] alloc_port,
   input logic [1:0][11:0] alloc_tag,
-  input logic             lookup_valid,
-  input logic [9:0]       lookup_tag
+  input logic             lookup_request_valid,
+  input logic [9:0]       lookup_request_tag
 );
 
   localparam int BANKS = 4;
@@ -26,11 +26,23 @@ module tag_allocator_props
   logic [1:0][9:0] table_write_tag;
   logic [1:0][27:0] table_write_data;
   logic [10:0] tags_busy;
+  logic [3:0] lookup_bank_next;
   logic [3:0] lookup_bank;
   logic [15:0] lookup_middle;
   logic [15:0] lookup_top;
+  logic lookup_valid;
+  logic [9:0] lookup_tag;
 
-  // decode the lookup tag as the lookup port registers it
+  // register the lookup request as the lookup port does
+  // The allocator sees the request's bank in cycle 0 and the decoded tag in cycle 1, and the
+  // lookup port clears the request in reset.
+  assign lookup_bank_next = rst_n && lookup_request_valid ? 4'd1 << lookup_request_tag[1:0] : 4'd0;
+
+  always_ff @(posedge clk) begin
+    lookup_valid <= rst_n && lookup_request_valid;
+    lookup_tag <= lookup_request_tag;
+  end
+
   assign lookup_bank = lookup_valid ? 4'd1 << lookup_tag[1:0] : 4'd0;
   assign lookup_middle = 16'd1 << lookup_tag[5:2];
   assign lookup_top = 16'd1 << lookup_tag[9:6];
@@ -46,6 +58,7 @@ module tag_allocator_props
     .alloc_tag(alloc_tag),
     .alloc_grant(alloc_grant),
     .alloc_host_tag(alloc_host_tag),
+    .lookup_bank_next(lookup_bank_next),
     .lookup_bank(lookup_bank),
     .lookup_middle(lookup_middle),
     .lookup_top(lookup_top),
@@ -137,9 +150,11 @@ module tag_allocator_props
     end
   end
 
-  // check grants
+  // check grants out of reset
+  // A grant in a reset cycle changes no state, since the allocator and the reference both take
+  // the reset at that edge.
   always_comb begin
-    if (started) begin
+    if (started && rst_n) begin
       assert (!alloc_grant[1] || alloc_grant[0]);
       assert ((alloc_grant & ~alloc_valid) == '0);
       for (int lane = 0; lane < 2; lane++) begin
@@ -157,7 +172,7 @@ module tag_allocator_props
 
   // check that a request waits only while fewer banks are open
   always_comb begin
-    if (started) begin
+    if (started && rst_n) begin
       if (alloc_valid[0] && bank_open != '0) begin
         assert (alloc_grant[0]);
       end
@@ -233,6 +248,9 @@ module tag_allocator_props
         assert (dut.bank_free_count[bank] == bank_sum(group_free[bank]));
         assert (dut.bank_has_free[bank] == (dut.bank_free_count[bank] != '0));
       end
+      assert (dut.bank_eligible == (dut.bank_has_free & ~lookup_bank));
+      assert (dut.any_eligible == (dut.bank_eligible != '0));
+      assert (dut.two_eligible == ($countones(dut.bank_eligible) >= 2));
     end
   end
 

@@ -41,7 +41,7 @@ The layout figures come from the netlist of commit `72ccbd1` and the scripts of 
 
 The sign-off is the installed `signoff` command, which the project needs and does not contain.
 The flow uses Yosys (with `read_slang`), OpenROAD and OpenSTA, Verilator, Icarus Verilog and KLayout, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
-`make model` needs rumur (Debian package `rumur`), and `make formal` needs SymbiYosys with Z3.
+`make model` needs rumur (Debian package `rumur`), and `make formal` needs SymbiYosys with ABC and Z3.
 
 ## Use
 
@@ -78,6 +78,6 @@ Make `build/` a link to a cache folder before long runs, since a run rewrites it
 - The repair stage routes the whole block again in each round, which moves the worst slack by 5 to 50 ps. An ECO route of only the changed nets stopped on guides that missed the pins of 14,700 nets.
 - The repair stage saves its database after extraction, which drops the router's patches, so routing, DRC and LVS fail (run 12). Each round must save before it extracts, and the threshold swaps must be applied to a database read without extraction.
 - Every sign-off miss stands in signoff/pending with its figure.
-- `make formal` fails: the induction step of the tag allocator proof is undecided after 900 s (signoff/pending).
+- `make formal` fails: the tag allocator proof is undecided after 3,000 s of abc pdr (signoff/pending).
 - The instance count is 67% above the plan's 48,000 at the smallest accepted `TAGS`; see Specification, Tag pool size.
 - B0 is not started.
