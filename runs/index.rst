@@ -159,3 +159,23 @@ Instances count standard cells without tap cells and macros.
      - n/a
      - 80,102 (global route)
      - 11,008 (global route)
+   * - :doc:`14-third-pass`
+     - ``1089a32``, netlist of ``afc126b``
+     - final: GDS, netlists, SPEF, timing models
+     - +4.6 (extracted; 889 ps: -32.4)
+     - 0 (889 ps: -1.91)
+     - +5.8 (SS and FF, one session)
+     - 0
+     - 0 (router)
+     - 80,941 (global route), 81,064 (final)
+     - 11,151 (global route), 11,170 (final)
+   * - :doc:`15-third-signoff`
+     - ``1089a32``, layout of 14
+     - sign-off of the final layout: SIGNOFF PASS
+     - +4.6 (sign-off)
+     - 0
+     - +5.8 (FF, every mode)
+     - 0
+     - 0 (deck and router)
+     - 81,064
+     - 11,170

@@ -3,16 +3,16 @@ kerf_epc,bench_flit_interval_cycles,4
 kerf_epc,bench_lines_per_host_flit,3.04
 kerf_epc,bench_lookup_latency_cycles,4
 kerf_epc,bench_transit_latency_cycles,9
-kerf_epc,cell_area_um2,11013.5
+kerf_epc,cell_area_um2,11169.6
 kerf_epc,core_area_um2,32838.4
 kerf_epc,die_area_um2,34465.7
 kerf_epc,excepted_endpoints,17104
 kerf_epc,exceptions,8
-kerf_epc,hold_slack_ns,0.004044
+kerf_epc,hold_slack_ns,0.005764
 kerf_epc,max_delays_ns,10.926
 kerf_epc,period_ns,0.926
-kerf_epc,power_mw,99.8153
-kerf_epc,setup_slack_ns,-0.043053
-kerf_epc,synth_cells,72038
+kerf_epc,power_mw,100.951
+kerf_epc,setup_slack_ns,0.004579
+kerf_epc,synth_cells,72145
 kerf_epc,timed_endpoints,74918
-kerf_epc,wire_length_um,871664
+kerf_epc,wire_length_um,876078

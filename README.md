@@ -6,35 +6,36 @@ The block is implemented flat in the ASAP7 kit with ten SRAM macros, for 1.08 GH
 
 ![Final layout](runs/pictures/final_layout.png)
 
-**Status: not signed off.** The RTL is frozen at commit `afc126b`.
-The final layout of run 11 is routed with no router violation and misses 926 ps by 42.3 ps on 2 endpoints with extracted parasitics.
-The whole `signoff` run on that layout (run 12) ends SIGNOFF FAIL with 23 checks passed and setup, slew, routing, DRC and LVS failed. The routing, DRC and LVS failures come from router patches that the repair stage drops before it saves the database; IR drop, hold in every mode and the trunk's DRC now pass.
-The layout figures come from the netlist of commit `72ccbd1` and the scripts of commit `f4960df` (run 11) unless the row names another run. The function figures come from the testbench at the commit of this README.
+**Status: A0 signed off at 926 ps.** The RTL is frozen at commit `afc126b`.
+`make signoff` on the final layout of run 14 gave SIGNOFF PASS (28 checks passed) and every own check passed (run 15).
+That run judged the database built in this checkout by `make route` and `make final`; a `make signoff` from a clean checkout, which rebuilds every stage, has not been run yet.
+B0 (889 ps) is not started. The layout figures come from the netlist of commit `afc126b` and the scripts of commit `1089a32` (runs 14 and 15) unless the row names another run. The function figures come from the testbench at the commit of this README.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Main clock, A0 | 926 ps at SS, 5% OCV, 3% uncertainty | WNS -43.1 ps, 2 endpoints at sign-off; +1.4 ps at global route | runs 11 and 12 |
-| Main clock, B0 read on the A0 placement | 889 ps | WNS -24.4 ps at placement; +0.1 ps after LVT sizing | runs 04 and 06 |
-| Hold | met at SS and FF | met in func, shift and capture at SS, TT and FF | run 12 |
+| Main clock, A0 | 926 ps at SS, 5% OCV, 3% uncertainty | WNS +4.6 ps at sign-off | run 15 |
+| Main clock, B0 read on the routed A0 layout | 889 ps | WNS -32.4 ps; +1.9 ps after SLVT swaps of 1.02% of the cells (trial, not saved) | run 14 |
+| Hold | met at SS and FF | +5.8 ps, worst of func, shift and capture at SS, TT and FF | run 15 |
 | Host flit interval | one flit every 4 cycles | 4 cycles | bench `test=workload` |
 | Lookup latency | fixed, at most 5 cycles | 4 cycles | bench `test=workload` |
 | Transit, fabric to host, uncontended | at most 12 cycles | 9 cycles | bench `test=transit` |
-| Instances | about 48,000 | 80,102 cells at global route (72,048 at synthesis), with `TAGS` at 768 | runs 01 and 11 |
-| Utilization at floorplan | 52% | 52.2% (core 143.424 x 228.960 um) | run 11, `check_floorplan` |
-| SLVT share | at most 32% (plan: 20% for A0) | 1.22% on the final layout | run 12, `make own-checks` |
-| Clock insertion delay and skew | at most 350 ps and 80 ps | SS 308.5 ps and 43.5 ps, FF 201.0 ps and 32.1 ps | run 12, `make own-checks` |
-| Port registers from the mean clock arrival | within 30 ps | -22.5 ps at SS, +15.1 ps at FF | run 12, `make own-checks` |
-| Clock-pin slew at TT, clock checks | at most 60 ps | clocks check passes 18 of 18 items (61.6 ps at one flop in run 10) | run 12 |
-| Slew | Liberty's 320 ps | 22 pins over at SS, worst 363.4 ps | run 12 |
-| Detailed route | no violation | 0 | run 11 |
-| DRC deck | no class beyond a stock block's | trunk markers gone; 20,041 markers of M2, M3 and V1 rules where router patches are missing from the GDS | runs 10 and 12 |
-| Static IR drop | 3% per rail | pass on both rails (4.3% and 3.9% before the denser grid) | runs 10 and 12 |
-| LVS | pass | 15 router patches of the database missing from the GDS | run 12 |
-| Equivalence, RTL match, crossings, structure | pass | pass | run 12 |
-| Scan shift through 16 chains, four-state netlist after reset | pass | both pass on the final netlist | run 12, `make own-checks` |
-| Gate-level testbench, synthesized and final netlists | pass from random starts | 24 of 24 items | run 12 |
-| Testbench | 12 runs pass | 12 of 12 | `make bench` |
-| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | `make mutants` |
+| Instances | about 48,000 | 81,064 cells on the final layout (72,145 at synthesis), with `TAGS` at 768 | runs 14 and 15 |
+| Outline | die at most 34,466 um2, 52% utilization at floorplan | die 34,466 um2 (147.744 x 233.280 um), 52.2% | run 15, `goals`; `check_floorplan` |
+| SLVT share | at most 32% (plan: 20% for A0) | 1.17% on the final layout | run 15, `make own-checks` |
+| Clock insertion delay and skew | at most 350 ps and 80 ps | SS 319.6 ps and 56.9 ps, FF 204.2 ps and 37.2 ps | run 15, `make own-checks` |
+| Port registers from the mean clock arrival | within 30 ps | -28.4 ps at SS, -16.7 ps at FF | run 15, `make own-checks` |
+| Clock-pin slew at TT | at most 60 ps | 59.9 ps | run 15, `clocks` |
+| Slew | Liberty's 320 ps | 0 pins over, worst 264.5 ps at SS | run 15 |
+| Detailed route | no violation | 0, and 0 in the command's routing check | runs 14 and 15 |
+| DRC deck | no class beyond a stock block's | pass, 0 shapes missing from the GDS | run 15 |
+| Static IR drop | 3% per rail | 1.86% VDD, 2.26% VSS | run 15 |
+| LVS | pass | pass | run 15 |
+| Equivalence, RTL match, crossings, structure | pass | pass | run 15 |
+| Scan shift through 16 chains, four-state netlist after reset | pass | both pass on the final netlist | run 15, `make own-checks` |
+| Gate-level testbench, synthesized and final netlists | pass from random starts | 24 of 24 items | run 15 |
+| Power at TT, workload | no target | 101 mW | run 15 |
+| Testbench | every run passes | 15 of 15 items | run 15 |
+| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | run 15 |
 | Line and branch coverage | 90% | 100% and 100% | `signoff run --only coverage` |
 
 ## Required tools
@@ -53,7 +54,8 @@ The flow uses Yosys (with `read_slang`), OpenROAD and OpenSTA, Verilator, Icarus
 | `make formal` | the formal proof of the tag allocator (outside CI, not passing yet) |
 | `make synth`, `make synth-timing` | synthesis, and timing of the netlist without wires |
 | `make floorplan`, `make place` | floorplan, placement, scan, global route, timing at 926 ps and 889 ps |
-| `make cts`, `make route`, `make repair`, `make vt-swap`, `make final` | clock tree, routing, repair on extracted wires, threshold swaps, and the final views |
+| `make cts`, `make route`, `make repair`, `make vt-swap`, `make final` | clock tree, routing, repair in ECO rounds on extracted wires, threshold swaps, and the final views |
+| `make raise-read` | the final layout read at 889 ps by path group; `RAISE_TRIAL=1` also tries threshold swaps on it without saving |
 | `make own-checks` | the project's own checks on the final layout: scan shift, four-state simulation, clock insertion, skew and port-register spread at SS and FF, SLVT share |
 | `make signoff` | every stage to GDS, the whole `signoff` run and the own checks; `RECORD=1` writes runs/signoff.csv |
 | `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and constraints in build/handoff |
@@ -74,10 +76,8 @@ Make `build/` a link to a cache folder before long runs, since a run rewrites it
 
 ## Open
 
-- Setup misses 926 ps by 42.3 ps on the final layout, on the two clock-gate enables behind `fab_rx_valid`, where the last repair round put a hold delay cell (run 11). 24 pins are just over the slew limit.
-- The repair stage routes the whole block again in each round, which moves the worst slack by 5 to 50 ps. An ECO route of only the changed nets stopped on guides that missed the pins of 14,700 nets.
-- The repair stage saves its database after extraction, which drops the router's patches, so routing, DRC and LVS fail (run 12). Each round must save before it extracts, and the threshold swaps must be applied to a database read without extraction.
-- Every sign-off miss stands in signoff/pending with its figure.
+- A `make signoff` from a clean checkout has not been run; run 15 judged the database built in this checkout.
+- The clock-pin slew at TT (59.9 ps against 60 ps) and the port-register offset at SS (28.4 ps against 30 ps) have little margin.
 - `make formal` fails: the tag allocator proof is undecided after 3,000 s of abc pdr (signoff/pending).
-- The instance count is 67% above the plan's 48,000 at the smallest accepted `TAGS`; see Specification, Tag pool size.
-- B0 is not started.
+- The instance count is 69% above the plan's 48,000 at the smallest accepted `TAGS`; see Specification, Tag pool size.
+- B0 is not started. On the routed A0 layout 201 endpoints miss 889 ps by up to 32.4 ps, and threshold swaps of 1% of the cells closed it in a trial that was not saved (run 14).
