@@ -61,9 +61,12 @@ The figures are from commit ``1250043`` unless the row says otherwise.
    * - line and branch coverage
      - 100% of lines and 100% of branches
      - ``signoff run signoff/kerf_epc.toml --only lock,design,bench,coverage``
-   * - testbench on the synthesized netlist, from three random starts and from all ones
-     - 12 of 12 runs pass (commit ``72ccbd1``)
+   * - testbench on the synthesized and final netlists, from three random starts and from all ones
+     - 24 of 24 items pass (commit ``afc126b``, final layout of run 14, sign-off run 15)
      - ``signoff run signoff/kerf_epc.toml --only lock,design,bench,gatesim``
+   * - the whole sign-off and the own checks on the final layout
+     - SIGNOFF PASS, 28 checks, and every own check passes (run 15)
+     - ``make signoff``
    * - Murphi models
      - both pass, and each of 19 seeded faults is caught
      - ``make model``
