@@ -61,7 +61,7 @@ The flow uses Yosys (with `read_slang`), OpenROAD and OpenSTA, Verilator, Icarus
 | `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and constraints in build/handoff |
 | `make ci` | what CI runs: `signoff` lock, design, bench, mutants and coverage, the flow through global placement, `signoff run --early` on the placed database, and the floorplan check with its bad-input case |
 
-CI runs `.ci/run`, which calls `make ci`. From a fresh clone with an empty home folder it passed all 5 steps in 9 min 32 s with 8 threads (commit `bd9f5f2`).
+CI runs `.ci/run`, which calls `make ci`. From a fresh clone with an empty home folder it passed all 5 steps in 9 min 7 s with 8 threads (commit `14c656e`).
 The utilization and the other floorplan targets are held by `scripts/check_floorplan.tcl` in CI, and the command's own figures cover IR drop, so the project has no separate script for them.
 Make `build/` a link to a cache folder before long runs, since a run rewrites its stage folder.
 
