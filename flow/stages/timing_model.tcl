@@ -29,11 +29,18 @@ read_spef $build_dir/final/${design}_$corner.spef
 
 # read the constraints without the port driver
 # The driving cell would count into every arc of the model, the clock port's included, and the
-# top sets its own drivers.
+# top sets its own drivers. A set_drive 0 after the SDC leaves the cell's delay in place (27.5 ps
+# at clk on the run-14 layout), so the SDC's set_driving_cell is skipped while it is read.
 set ::clock_tree_built 1
+foreach command {::set_driving_cell ::sta::set_driving_cell} {
+  rename $command ${command}_kept
+  proc $command {args} {}
+}
 read_constraints func
-set_drive 0 [all_inputs]
-set_input_transition 0 [all_inputs]
+foreach command {::set_driving_cell ::sta::set_driving_cell} {
+  rename $command {}
+  rename ${command}_kept $command
+}
 
 # write the model
 write_timing_model -library_name ${design}_$corner -cell_name $design $build_dir/final/${design}_$corner.lib
