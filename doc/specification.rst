@@ -600,12 +600,17 @@ Placed timing is also read at 889 ps, and a path that misses there by more than 
 After detailed routing the flow extracts the wires, repairs slew, setup and hold on them and routes the block again, at most twice.
 The last misses are then taken by swapping LVT cells for their SLVT twins, which share outline and pins, so that no wire moves.
 
-Moving from 926 ps to 889 ps takes 37 ps from every cycle, or about 36 ps after the 3% uncertainty, and this is what the B0 rounds must recover.
+Moving from 926 ps to 889 ps takes 37 ps from every register-to-register cycle, and this is what the B0 rounds must recover.
 
 B0 is reached by timing ECO rounds on the routed A0 database at 1.125 GHz.
 RTL, macros, pins and the clock root stay fixed.
-Each round adds or moves at most 3% of the standard-cell instances, about 1,400 at the planned size (the count is taken from the A0 netlist).
-Each round is proved equivalent to the frozen RTL, signed off again with I/O budgets scaled to the period and the same SLVT cap, and recorded with its WNS, TNS, hold slack and SLVT share.
+The B0 constraints read the A0 file with the period set to 889 ps, so the AXI clock is 1,778 ps and every port budget keeps its share of the period.
+The setup uncertainty stays at 27.78 ps for ``clk`` and 55.56 ps for ``clk_axi``, because the specification's limits fix these values for both revisions.
+That is 1.1 ps stricter than 3% of 889 ps.
+
+Each round may add, move, resize or swap to another threshold voltage at most 3% of the standard-cell instances of the A0 database, which is 2,431 of its 81,064 (fill and tap cells are not counted).
+Each kind is counted apart, and a round over the bound fails.
+Each round is proved equivalent to the frozen RTL, signed off again with the same SLVT cap, and recorded with its WNS, TNS, hold slack and SLVT share.
 
 Tag pool size
 -------------

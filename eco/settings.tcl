@@ -29,7 +29,7 @@ proc eco_start_parasitics {round} {
 
 # threshold swaps
 # The target leaves 5 ps over the sign-off bar for the difference between this session's two
-# corners and sign-off's sessions of one corner each. A round may change 3% of the 80,100 standard
+# corners and sign-off's sessions of one corner each. A round may change 3% of the 81,064 standard
 # cells of A0, and the swaps stop at 2,000 to keep room under that bound.
 set swap_target_ps 5.0
 set swap_passes 10

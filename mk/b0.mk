@@ -31,7 +31,7 @@ b0: $(FINAL_DB)
 	    || [ $$round != $(B0_LAST) ] || exit 1; \
 	done
 
-# the ECO of one round, then its views and timing models
+# the ECO of one round, then its views, timing models and a picture of its swaps
 # The views come from the A0 finish and model stages, pointed at the round's folder and read at the
 # B0 period. Their report names keep the A0 stage's label (926).
 b0-round:
@@ -43,6 +43,7 @@ b0-round:
 	$(PIPEFAIL) for corner in slow fast; do \
 	  MODEL_CORNER=$$corner $(ROUND_OPENROAD) flow/stages/timing_model.tcl || exit 1; \
 	done 2>&1 | tee $(ROUND_DIR)/final/timing_model.log
+	$(PIPEFAIL) ECO_ROUND=$(ROUND) $(ROUND_OPENROAD) eco/swap_picture.tcl 2>&1 | tee $(ROUND_DIR)/final/swap_picture.log
 
 # the whole sign-off of one round, its own checks and its change count
 b0-signoff:

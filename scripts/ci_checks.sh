@@ -28,6 +28,7 @@ step function make --no-print-directory function-ci
 step synthesis make --no-print-directory synth
 step placement make --no-print-directory ci-place
 step early make --no-print-directory early-place
+step early-b0 make --no-print-directory early-place-b0
 step floorplan-check-bad-input make --no-print-directory check-floorplan-bad
 
 echo

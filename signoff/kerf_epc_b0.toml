@@ -23,6 +23,11 @@ reason = "B0 is raised from the routed A0 database by timing ECO rounds, which m
 figure = "period_ns"
 max = 0.889
 
+# The workload for power runs the bench at the B0 period too. The bench takes the first period
+# given, and sign-off adds the A0 period of design.json after this one.
+[power]
+workload = "test=workload +period_ns=0.889"
+
 # Sign-off modes at the B0 period.
 [[mode]]
 name = "func"

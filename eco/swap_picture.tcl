@@ -1,0 +1,48 @@
+# Picture of a round's changes
+
+source flow/lib/flow.tcl
+source flow/kerf_epc/setup.tcl
+source eco/settings.tcl
+
+# read the round's database and its list of swapped cells
+set round $::env(ECO_ROUND)
+set round_dir $b0_dir/round$round
+read_db $round_dir/final/$design.odb
+set names {}
+set handle [open $round_dir/swapped.txt]
+foreach line [split [read $handle] \n] {
+  if {$line ne ""} {
+    lappend names [lindex [split $line " "] 0]
+  }
+}
+close $handle
+
+# draw the outline, macros and pins with the swapped cells highlighted
+proc draw_swaps {file names} {
+  gui::clear_highlights -1
+  gui::fit
+  gui::set_display_controls "*" visible false
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Instances/StdCells/*" visible false
+  gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Layers/M4" visible true
+  gui::set_display_controls "Layers/M5" visible true
+  gui::set_display_controls "Shape Types/*" visible true
+  gui::set_display_controls "Misc/Scale bar" visible true
+  foreach name $names {
+    gui::highlight_inst $name 0
+  }
+  save_image -width 1600 $file
+}
+
+set pictures $round_dir/final/pictures
+file mkdir $pictures
+if {![info exists ::env(QT_QPA_PLATFORM)]} {
+  set ::env(QT_QPA_PLATFORM) offscreen
+}
+gui::show [list draw_swaps $pictures/swaps_full.png $names] false
+if {![file exists $pictures/swaps_full.png]} {
+  fail "no picture drawn: $pictures/swaps_full.png"
+}
+exec convert $pictures/swaps_full.png -resize 600x -colors 64 -strip $pictures/swaps.png
+step "drew [llength $names] swapped cells in $pictures/swaps.png"
