@@ -67,6 +67,9 @@ The figures are from commit ``1250043`` unless the row says otherwise.
    * - the whole sign-off and the own checks on the final layout
      - SIGNOFF PASS, 28 checks, and every own check passes (run 15)
      - ``make signoff``
+   * - the whole sign-off of B0 round 1 at 889 ps and its own checks, with the change count
+     - SIGNOFF PASS, 29 checks, and every own check passes (run 16)
+     - ``make b0-signoff ROUND=1``
    * - Murphi models
      - both pass, and each of 19 seeded faults is caught
      - ``make model``

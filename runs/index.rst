@@ -179,3 +179,15 @@ Instances count standard cells without tap cells and macros.
      - 0 (deck and router)
      - 81,064
      - 11,170
+   * - :doc:`16-b0-round1`
+     - ``bb5996c``, layout of 14
+     - B0 round 1 at 889 ps, SLVT swaps: SIGNOFF PASS
+     - +6.4 (sign-off, 889 ps)
+     - 0
+     - +5.8 (FF, every mode)
+     - 0
+     - 0 (deck and router)
+     - 81,064
+     - 11,170
+
+The B0 rounds have a table of their own in :doc:`b0-rounds`.

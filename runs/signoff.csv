@@ -16,3 +16,20 @@ kerf_epc,setup_slack_ns,0.004579
 kerf_epc,synth_cells,72145
 kerf_epc,timed_endpoints,74918
 kerf_epc,wire_length_um,876078
+kerf_epc_b0,bench_flit_interval_cycles,4
+kerf_epc_b0,bench_lines_per_host_flit,3.04
+kerf_epc_b0,bench_lookup_latency_cycles,4
+kerf_epc_b0,bench_transit_latency_cycles,9
+kerf_epc_b0,cell_area_um2,11169.6
+kerf_epc_b0,core_area_um2,32838.4
+kerf_epc_b0,die_area_um2,34465.7
+kerf_epc_b0,excepted_endpoints,17104
+kerf_epc_b0,exceptions,8
+kerf_epc_b0,hold_slack_ns,0.005764
+kerf_epc_b0,max_delays_ns,10.889
+kerf_epc_b0,period_ns,0.889
+kerf_epc_b0,power_mw,104.278
+kerf_epc_b0,setup_slack_ns,0.006351
+kerf_epc_b0,synth_cells,72145
+kerf_epc_b0,timed_endpoints,74918
+kerf_epc_b0,wire_length_um,876078
