@@ -189,5 +189,15 @@ Instances count standard cells without tap cells and macros.
      - 0 (deck and router)
      - 81,064
      - 11,170
+   * - :doc:`17-clean-signoff`
+     - ``c975191``, clean checkout
+     - every stage and the whole sign-off: SIGNOFF PASS
+     - +4.6 (sign-off)
+     - 0
+     - +5.8 (FF, every mode)
+     - 0
+     - 0 (deck and router)
+     - 81,064
+     - 11,170
 
 The B0 rounds have a table of their own in :doc:`b0-rounds`.
