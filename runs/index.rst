@@ -199,5 +199,15 @@ Instances count standard cells without tap cells and macros.
      - 0 (deck and router)
      - 81,064
      - 11,170
+   * - :doc:`18-release`
+     - ``1d91981``, layouts of 14 and 16
+     - ``signoff run --release`` of A0 and B0: SIGNOFF PASS for both
+     - +4.6 (A0), +6.4 (B0, 889 ps)
+     - 0
+     - +5.8 (FF, every mode)
+     - 0
+     - 0 (deck and router)
+     - 81,064
+     - 11,170
 
 The B0 rounds have a table of their own in :doc:`b0-rounds`.
