@@ -60,7 +60,7 @@ The flow uses Yosys (with `read_slang`), OpenROAD and OpenSTA, Verilator, Icarus
 | `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF for each corner and the constraints of each mode, for A0 in build/handoff/a0 and for B0 in build/handoff/b0 |
 | `make ci` | what CI runs: `signoff` lock, design, bench, mutants and coverage, the flow through global placement, `signoff run --early` of A0 and of B0 on the placed database, and the floorplan check with its bad-input case |
 
-CI runs `.ci/run`, which calls `make ci`. From a fresh clone with an empty home folder it passed all 5 steps in 9 min 7 s with 8 threads (commit `14c656e`).
+CI runs `.ci/run`, which calls `make ci`. From a fresh clone with an empty home folder it passed all 6 steps in 10 min 26 s with 8 threads (commit `556ad4a`).
 The utilization and the other floorplan targets are held by `scripts/check_floorplan.tcl` in CI, and the command's own figures cover IR drop, so the project has no separate script for them.
 Make `build/` a link to a cache folder before long runs, since a run rewrites its stage folder.
 
@@ -72,6 +72,12 @@ Make `build/` a link to a cache folder before long runs, since a run rewrites it
 - [Verification](doc/verification.rst)
 - [Design review](doc/design_review.rst)
 - [Runs](runs/index.rst)
+
+## Releases
+
+| Release | Commit | Content |
+|---|---|---|
+| 1.0 | `556ad4a` | A0 at 926 ps and B0 at 889 ps, both signed off; `signoff run --release` gave SIGNOFF PASS for each (run 18) |
 
 ## Open
 
