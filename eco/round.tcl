@@ -17,8 +17,8 @@ set reports $round_dir/reports
 step "round $round from $start_db"
 
 # read the start and its extracted wires
-# A swap takes the parasitics off the nets of the swapped cell, which then time without wires, so
-# the parasitics are read again after every pass.
+# Timing read wrong after swapMaster (-957 ps, where a fresh session read +1.9 ps) until the
+# parasitics were read again, so they are read again after every pass.
 proc read_parasitics {dir} {
   foreach {corner file} {slow SS fast FF} {
     set spef $dir/$file.spef

@@ -23,8 +23,9 @@ The picture shows them in green, in the west half of the block between the fabri
    :width: 300
 
 Two faults of the round script were found on the way and fixed before the run above.
-A swap takes the extracted parasitics off the nets of the cell, and those nets then timed as if they had no wires, so the first try read -957 ps after its swaps while a fresh session read +1.9 ps.
-The round now reads the parasitics again after every pass.
+After its swaps the first try read -957 ps in its own session, while a fresh session on the saved database with the same parasitics read +1.9 ps.
+The session's timing after ``swapMaster`` was wrong until the parasitics were read again, so the round now reads them again after every pass.
+Its figure after that step (+6.4 ps) equals that of the finish stage's fresh extraction and sign-off's.
 Both tries also gave the target to ``find_timing_paths -slack_max`` in seconds, while the command takes picoseconds, so they swapped only on failing paths (807 cells, +1.9 ps in a fresh session).
 
 The first whole sign-off of the round passed 27 checks and failed three.
@@ -74,6 +75,9 @@ The own checks and the change count (second run)::
    slvt_share: SLVT 2.42% against the plan's 20% and the cap of 32%
    scan_shift: chain lengths 703 702 702 702 702 702 702 702 702 702 702 702 702 702 702 702
    xprop: PASS, no control output unknown after reset
+
+The round stopped at its target after two passes.
+The worst path left at 889 ps runs from ``u_fabric_ingress/ingress_data[897]`` to ``u_unpacker/owed_lines[2]`` with +6.4 ps, so the target, not the budget or the hold guard, limited the round.
 
 Sign-off counts a threshold swap as a resized cell, and the project's count keeps the two apart.
 Hold did not move, because the worst hold path is a scan path inside the ingress skid buffer, which holds no swapped cell.

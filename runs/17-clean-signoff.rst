@@ -49,5 +49,13 @@ A0 is therefore signed off at 926 ps from a clean checkout, and the figures of r
 .. image:: pictures/final_layout.png
    :width: 300
 
-Not run here: the B0 rounds, which ``make signoff`` did not yet include at ``c975191``.
-They ran after this, with ``make b0`` on the same clean build.
+``make signoff`` did not yet include the B0 rounds at ``c975191``.
+The clone was then brought to commit ``090f0db`` and ``make b0 THREADS=6`` ran on the same clean build from 00:01 to 01:11.
+The round swapped the same 1,017 cells as :doc:`16-b0-round1`, and its whole sign-off and own checks passed::
+
+   SIGNOFF PASS kerf_epc_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   b0 round 1: own checks exit status 0
+   b0 round 1: PASS, with every own check
+
+Of its 110 figures only the RTL simulation time differs from run 16.
+Both steps together are what ``make signoff`` now runs, but they ran as two commands, not as one.

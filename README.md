@@ -84,4 +84,4 @@ Make `build/` a link to a cache folder before long runs, since a run rewrites it
 - The clock-pin slew at TT (59.9 ps against 60 ps) and the port-register offset at SS (28.4 ps against 30 ps) have little margin in both revisions, because B0 keeps the A0 tree.
 - `make formal` fails: the tag allocator proof is undecided after 3,000 s of abc pdr (signoff/pending).
 - The instance count is 69% above the plan's 48,000 at the smallest accepted `TAGS`; see Specification, Tag pool size.
-- `make signoff` from a clean checkout with the B0 rounds in it has not run as one command. A0 passed from a clean checkout (run 17), and `make b0` then ran on that clean build.
+- `make signoff` with the B0 rounds in it has not run from a clean checkout as one command. A0 passed from a clean checkout, and `make b0` then passed on that clean build with the same figures as run 16 (run 17).
