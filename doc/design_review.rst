@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work, from the requirements and the plan alone, and a second review of the plan added SR-1 and SR-2.
 Each row gives a case that was shown to fail, the fix that the Specification now contains, and the test or run that covers it.
 The bench is ``tb/kerf_epc_tb.sv``, and its runs are named by ``test=``.
-The status gives the result of the testbench at commit ``72ccbd1`` (``make bench``, all 12 runs pass), unless the row says otherwise.
+The status is that of the 1.0 release runs at commit ``556ad4a`` (run 18), in which ``signoff run --release`` gave SIGNOFF PASS for A0 and B0 with every bench run passing, unless the row says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -76,7 +76,7 @@ The status gives the result of the testbench at commit ``72ccbd1`` (``make bench
      - medium
      - The clock plan targets 30 ps from the mean arrival for every port register at SS and FF.
      - the port-skew figure of every full ``signoff`` run (A0 and each B0 round), and ``scripts/clock_report.tcl`` at SS and FF (``make own-checks``)
-     - open: the clock tree is not closed and no full sign-off has run
+     - met: port registers lie -28.4 ps at SS and -16.7 ps at FF from the mean arrival in A0 (run 15), and B0 keeps that tree (run 16)
    * - DR-8
      - ``clk_axi`` rises on every second core edge.
        A one-cycle event pulse launched between AXI edges is never counted, and two in a row count once, although timing and crossing checks pass.

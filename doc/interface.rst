@@ -22,7 +22,7 @@ All ports are synchronous to ``clk`` except the AXI4-Lite ports, which are synch
      - in
      - 1
      - south-west corner
-     - core clock, 926 ps (A0) or 889 ps (B0)
+     - core clock, 926 ps (A0) or 889 ps (B0 and B1)
    * - ``clk_half_en``
      - in
      - 1
@@ -439,6 +439,8 @@ A write takes the bytes that ``axi_wstrb`` enables.
 Status and counters belong to the core: a core reset clears them and an AXI reset does not.
 The reset values of the RW registers are those of an AXI reset, and those of the RO registers are those of a core reset.
 Counters hold at 65,535.
+In A0 and B0 only a core reset clears them, and a write to a counter is ignored like a write to any RO register.
+In B1 a write to a counter clears it, as the next section states.
 
 .. list-table::
    :header-rows: 1
@@ -510,8 +512,56 @@ Counters hold at 65,535.
      - 15:0: half flits discarded
 
 Unused bits read 0.
-A read that completes in the same ``clk_axi`` cycle as a write to the same register returns the old or the new value; the order is free.
-A counter read returns its value at one core edge, at most two ``clk`` cycles before ``axi_rvalid`` rises.
+A read of an RW register that is accepted at the same ``clk_axi`` edge as a write to it returns the old or the new value; the order is free.
+A counter read that is accepted at ``clk_axi`` edge A returns the value that the counter took at the ``clk`` edge one cycle before A.
+
+The slave takes one write and one read at a time, and a write and a read can be accepted at the same edge.
+``axi_awready`` and ``axi_wready`` are high together for one ``clk_axi`` cycle, the cycle after an edge at which ``axi_awvalid`` and ``axi_wvalid`` were both high with no write response waiting, and the write is accepted at the end of that cycle.
+``axi_bvalid`` rises at the edge that accepts the write.
+Reads work in the same way with ``axi_arvalid``, ``axi_arready`` and ``axi_rvalid``.
+
+Counter clear (B1)
+------------------
+
+In B1 an AXI write to the address of ``CNT_NO_CREDIT``, ``CNT_ORPHAN_DATA``, ``CNT_LOOKUP_ERROR``, ``CNT_FORMAT_ERROR`` or ``CNT_DISCARD`` clears that counter.
+The address must match exactly, so a write to 0x022 clears nothing.
+The write data and strobes are not looked at, so a write with ``axi_wstrb`` at 0 clears the counter too.
+The response is OKAY, as for every write.
+The other four counters and every other register are unchanged.
+No register tells B1 from A0 and B0, which ignore the write.
+
+The timing below holds with ``test_mode`` at 0.
+Let edge W be the rising edge of ``clk_axi`` at which the write is accepted.
+The counter is cleared at the next rising edge of ``clk``, one ``clk`` cycle after edge W and one before the next ``clk_axi`` edge.
+At that edge the counter takes the number of events that it counts there, as if it had held 0.
+Every event counted at edge W or earlier is lost, and every event counted from the clearing edge on is kept.
+A saturated counter is cleared in the same way and counts up again from there.
+Each counter counts its events at these ``clk`` edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counter
+     - Edge that counts an event
+   * - ``CNT_DISCARD``
+     - one cycle after the edge that takes the discarded half flit
+   * - ``CNT_LOOKUP_ERROR``
+     - the edge that ends the cycle in which the error response is on the ``lkp_rsp`` ports
+   * - ``CNT_NO_CREDIT``, ``CNT_ORPHAN_DATA``, ``CNT_FORMAT_ERROR``
+     - at least two cycles after the edge that takes the half flit, later when the unpacker is busy
+
+So a discarded half flit that is taken at edge W or later is counted after the clear, and one taken earlier is lost.
+The events of a half flit that is taken at edge W or later are counted after the clear by the unpacker's three counters too.
+For a half flit taken earlier, the order of its events and the clear is free.
+
+A read of the counter that is accepted at edge W returns the value from the ``clk`` edge before W, from before the clear.
+If you read and clear at the same edge, only the events counted at edge W are lost.
+A read accepted at any later ``clk_axi`` edge returns the count since the clear, so a read that you issue after the write's response never sees the old count.
+
+At edge R of an AXI reset a write can still be accepted, and it clears its counter, but no response follows.
+During a core reset alone the AXI slave keeps working, and counter writes are accepted with no effect that you can see.
+A clear that falls at edges R+1 to E+1 of a core reset has no such effect either, because the counters are 0 then and count from the end of the reset.
+A clear at edge R or earlier acts as usual until the reset clears the counter at edge R+1.
 
 Resets
 ------

@@ -11,7 +11,11 @@ foreach name {COUNT_START COUNT_END COUNT_BASE COUNT_OUT} {
     fail "$name is not set"
   }
 }
+# A B0 round may change 3% of A0's standard cells, and the B1 ECO 1% (COUNT_LIMIT_PCT).
 set limit_pct 3.0
+if {[info exists ::env(COUNT_LIMIT_PCT)]} {
+  set limit_pct $::env(COUNT_LIMIT_PCT)
+}
 
 # read a database into a database object of its own
 proc open_db {file} {

@@ -9,7 +9,11 @@ foreach name {COUNT_BASE COUNT_SCRATCH} {
 
 # swap one cell more than the bound allows
 # The bad round swaps LVT inverters and buffers of the A0 database to SLVT until it is one cell
-# over 3% of the standard cells.
+# over the bound, 3% of the standard cells or COUNT_LIMIT_PCT.
+set limit_pct 3.0
+if {[info exists ::env(COUNT_LIMIT_PCT)]} {
+  set limit_pct $::env(COUNT_LIMIT_PCT)
+}
 read_db $::env(COUNT_BASE)
 set db [ord::get_db]
 set cells 0
@@ -24,7 +28,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend candidates $inst
   }
 }
-set over [expr {int(floor(0.03 * $cells)) + 1}]
+set over [expr {int(floor($limit_pct / 100.0 * $cells)) + 1}]
 if {[llength $candidates] < $over} {
   fail "only [llength $candidates] inverters and buffers to swap, $over needed"
 }

@@ -25,6 +25,7 @@ step() {
 }
 
 step function make --no-print-directory function-ci
+step function-b1 make --no-print-directory function-ci-b1
 step synthesis make --no-print-directory synth
 step placement make --no-print-directory ci-place
 step early make --no-print-directory early-place
