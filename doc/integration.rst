@@ -2,8 +2,8 @@ Integration notes
 =================
 
 Kerf-EPC is placed once at each of the 16 host-facing edge ports of the switch.
-It ships in two revisions, A0 with ``clk`` at 926 ps and B0 with ``clk`` at 889 ps, in the same outline and with the same pins.
-What follows applies to both revisions, and where they differ the tables give both.
+It ships in three revisions in the same outline and with the same pins: A0 with ``clk`` at 926 ps, B0 with ``clk`` at 889 ps, and B1, which is B0 with a counter clear added by a functional ECO.
+What follows applies to every revision, and where they differ the tables give each.
 The ports and registers are defined in the Interface document, and the floorplan and margins in the Specification.
 
 Placement and pins
@@ -255,9 +255,9 @@ Setup is signed off at SS and hold at SS and FF, with 5% OCV on cells and nets a
 Hand-off views
 --------------
 
-``make handoff`` writes the views of A0 to build/handoff/a0/ and those of B0 to build/handoff/b0/.
-A0's views come from its final database, and B0's from the final database of its last ECO round (build/b0/roundN/final).
-The target stops with a message if the B0 database is missing, and ``make b0`` builds it.
+``make handoff`` writes the views of A0 to build/handoff/a0/, those of B0 to build/handoff/b0/ and those of B1 to build/handoff/b1/.
+A0's views come from its final database, B0's from the final database of its last ECO round (build/b0/roundN/final), and B1's from build/b1/final.
+The target stops with a message if the B0 or B1 database is missing, and ``make b0`` and ``make b1`` build them.
 No generated view is committed.
 
 .. list-table:: Views in each revision's folder
@@ -280,7 +280,7 @@ No generated view is committed.
 
 Each constraints file is written by ``write_sdc`` from an OpenROAD session of that mode on the final database, with the clock tree built.
 Its clocks are propagated, and its port delays carry their reference pins.
-B0's files are read at 889 ps from the B0 constraints.
+The files of B0 and B1 are read at 889 ps from the B0 constraints.
 
 The timing models are ``write_timing_model`` views of the block's ports.
 Each corner is written in an OpenROAD session of its own, from the final database with that corner's Liberty alone and the block's own extraction.
@@ -338,6 +338,8 @@ Each flop's inverted output (QN) drives the scan input of the next, and the last
 
 A full load therefore takes 703 shift cycles.
 B0 has the same chains, because its ECO rounds swap no flop and sign-off holds its logic to A0's.
+B1 adds six flops, so its chain 0 holds 708 flops, chain 4 holds 703, and a full load takes 708 shift cycles.
+Its stitching record is build/b1/eco/reports/scan_chains.txt, which the ECO traces from the B1 database.
 
 A0 and B0
 ---------
@@ -371,6 +373,19 @@ Round 1 swaps LVT logic cells on the paths below its target for their SLVT twins
 Each round may change at most 3% of A0's 81,064 standard cells, which is 2,431 cells, and the round's own count fails a round over that bound.
 Sign-off's frozen check holds B0's logic, ports, pins, pin order and outline to the A0 database.
 Each round's swaps and change count stay in its folder under build/b0/.
+
+B1
+--
+
+B1 is B0 with one change of function: an AXI write to the address of an error counter clears that counter (Interface, Counter clear (B1)).
+It runs at the B0 periods with the B0 constraints, port budgets and timing views, and it keeps B0's outline, pins, pin order, macro placement, clock root and clock tree.
+The ECO adds 114 standard cells, six of them flops on existing leaves of the tree, and moves, resizes or removes none.
+
+Software cannot tell B1 from A0 or B0 by reading a register, because the change may add none.
+A0 and B0 ignore a write to a counter, so a driver can clear after each read on every revision, but on A0 and B0 the counters then keep counting to 65,535 and hold there.
+Software that must know the revision has to learn it from outside the block.
+
+No revision carries spare cells, so a later fix of any revision cannot be made in metal alone and needs new base layers.
 
 What was not checked
 --------------------

@@ -9,6 +9,7 @@ The flit, slot and message formats are given in Interface, Flits and Interface, 
 
 The block is implemented flat in ASAP7 and closed twice.
 Revision A0 signs off at 1.08 GHz, and revision B0 at 1.125 GHz by timing ECO on the routed A0 database, in the same outline and with the same pins.
+Revision B1 adds a counter clear to B0 by a functional ECO on the routed B0 database.
 What you see at the ports and in the registers is given in the Interface document, and this page does not repeat it.
 This page explains how the design meets that contract and derives its main sizes and margins.
 No figure on this page has been measured yet.
@@ -612,6 +613,27 @@ Each round may add, move, resize or swap to another threshold voltage at most 3%
 Each kind is counted apart, and a round over the bound fails.
 Each round is proved equivalent to the frozen RTL, signed off again with the same SLVT cap, and recorded with its WNS, TNS, hold slack and SLVT share.
 
+Counter clear by ECO (B1)
+-------------------------
+
+B1 adds the counter clear of Interface, Counter clear (B1), to B0 as a functional ECO on the routed database of the last B0 round, at 889 ps and with the B0 constraints.
+It is made the way a change is made on a taped-out block, so synthesis, placement and the clock tree are not run again on the block.
+The RTL change is eco/b1/control_registers.patch, and make applies it to a copy of the tree, so that A0 and B0 still build from the frozen rtl/.
+
+The patched RTL registers each clear on ``clk_axi`` (``clear_request``, five flops) and marks the second core cycle of the AXI cycle with one flop on ``clk`` (``clear_taken``), so that the AXI inputs stay off core paths.
+A counter then takes ``saturating_add(0, step)`` in place of ``saturating_add(count, step)`` for one core cycle, which is the step itself.
+The ECO builds exactly that at each counter flop's D pin.
+With the core reset high and a clear taken, the flop takes the step bit (bits below the step's width) or 0, and otherwise its old next state, which already holds the reset.
+The change is made at D because the old next-state logic and the read multiplexer share the inverters and hold cells on the counters' QN nets, so a change on the QN side would have had to split them.
+
+The new paths are short.
+The step inputs reach the new AO22 gates from registers through one inverter, and the clears through a NOR, so their hold was read at FF alone before sign-off (the finish stage, with both corners loaded, mixes the corners on ``clk_axi``).
+The six flops are scan flops on the leaf nets of their neighbours (``response_valid`` on ``clk_axi``, ``no_credit_count[0]`` on ``clk``), and each group is stitched into its neighbour's chain, so chain 0 grows by five flops and chain 4 by one.
+Every other cell is locked while the new cells are legalized, and only the nets whose pins changed are routed again.
+
+The ECO may change at most 1% of A0's 81,064 standard cells, which is 810, with each kind counted apart, and the count fails a change over that bound.
+B1's sign-off proves the layout equivalent to the patched RTL synthesized by the project's synthesis script, and it holds ports, pins, pin order, outline, placement and the clock tree to the B0 database, apart from the new flops on the tree.
+
 Tag pool size
 -------------
 
@@ -658,6 +680,7 @@ One change followed, for the setup miss of the fabric valid at the ingress clock
 The RTL is now frozen at commit afc126b, and rtl/ has not changed since.
 From the freeze on, an RTL change needs a reason from a report, a review finding or a failing test, which its commit message and run record give.
 B0 keeps this RTL, and its changes are made by ECO on the routed A0 database.
+B1 changes ``control_registers`` by a patch that make applies to a copy of the tree, and rtl/ stays as it is.
 
 Protocol models
 ---------------

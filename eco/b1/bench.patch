@@ -1,13 +1,3 @@
---- a/design.json
-+++ b/design.json
-@@ -62,6 +62,7 @@
-       "+test=counters",
-       "+test=config",
-       "+test=errors",
-+      "+test=counter_clear",
-       "+test=random +seed=1"
-     ]
-   },
 --- a/tb/kerf_epc_model.sv
 +++ b/tb/kerf_epc_model.sv
 @@ -34,6 +34,8 @@
@@ -15,48 +5,50 @@
  
    localparam int COUNTER_MAX = 65535;
 +  localparam int COUNTERS = 5;
-+  localparam int HISTORY = 16;
++  localparam int UNPACKER_LATEST = 12;
  
    typedef bit [1023:0] half_t;
    typedef bit [127:0] slot_t;
-@@ -449,6 +451,12 @@
+@@ -72,6 +74,19 @@
+     int    sent;
+   } line_t;
+ 
++  // events of one counter and the clk edges that can count them
++  typedef struct {
++    int counter;
++    int earliest;
++    int latest;
++    int count;
++  } counter_event_t;
++
++  typedef struct {
++    int counter;
++    int edge_w;
++  } counter_clear_t;
++
+   // message sizes in 32-bit units
+   function automatic int pbr_units(int kind);
+     if (kind == MSG_EMPTY) return 1;
+@@ -449,6 +464,10 @@
      int cnt_format_error;
      int cnt_discard;
  
-+    // counter clear
-+    int counter_delay[COUNTERS];
-+    int counter_history[HISTORY][COUNTERS];
-+    int value_before_clear[COUNTERS];
-+    int clear_edge[COUNTERS];
++    // counter events and clears
++    counter_event_t counter_events[$];
++    counter_clear_t counter_clears[$];
 +
      // ingress framing
      bit       first_seen;
      bit       second_due;
-@@ -520,6 +528,11 @@
-       ctrl_enable = 0;
-       req_limit = 0;
-       snp_limit = 0;
-+      // Set the cycles from a port transfer to the counter edge that takes its event, for an event
-+      // in slot 1 of a half flit. These are the stages of Specification, Pipeline and latency, and
-+      // Rates: a discard in the ingress register, an orphan slot or a reserved kind in extraction, a
-+      // request without credit in tag allocation, and a lookup error with its response.
-+      counter_delay = '{3, 2, 4, 2, 1};
+@@ -583,6 +602,7 @@
+     function void reset_core(int edge_r);
+       response_t kept[$];
        clear_core();
-       pending.delete();
-     endfunction
-@@ -544,6 +557,11 @@
-       cnt_lookup_error = 0;
-       cnt_format_error = 0;
-       cnt_discard = 0;
-+      for (int c = 0; c < COUNTERS; c++) begin
-+        value_before_clear[c] = 0;
-+        clear_edge[c] = -1;
-+        for (int e = 0; e < HISTORY; e++) counter_history[e][c] = 0;
-+      end
-       first_seen = 0;
-       second_due = 0;
-       for (int c = 0; c < 2; c++) begin
-@@ -641,17 +659,71 @@
++      reset_counters(edge_r);
+       foreach (pending[i]) if (pending[i].due <= edge_r) kept.push_back(pending[i]);
+       pending = kept;
+       see_enable();
+@@ -641,17 +661,131 @@
            if (strobe[0]) snp_limit[7:0] = data[7:0];
            if (strobe[1]) snp_limit[10:8] = data[10:8];
          end
@@ -68,67 +60,217 @@
  
 +    // counter number of a register offset, -1 for every other register
 +    function int counter_index(bit [11:0] address);
-+      if (address < REG_CNT_NO_CREDIT || address > REG_CNT_DISCARD) return -1;
-+      return (address - REG_CNT_NO_CREDIT) / 4;
-+    endfunction
-+
-+    function int counter_value(int index);
-+      case (index)
-+        0: return cnt_no_credit;
-+        1: return cnt_orphan_data;
-+        2: return cnt_lookup_error;
-+        3: return cnt_format_error;
-+        default: return cnt_discard;
++      case (address)
++        REG_CNT_NO_CREDIT: return 0;
++        REG_CNT_ORPHAN_DATA: return 1;
++        REG_CNT_LOOKUP_ERROR: return 2;
++        REG_CNT_FORMAT_ERROR: return 3;
++        REG_CNT_DISCARD: return 4;
++        default: return -1;
 +      endcase
 +    endfunction
 +
-+    function void set_counter(int index, int value);
++    // event of a counter at the current port transfer
++    // CNT_DISCARD counts one cycle after the half flit and CNT_LOOKUP_ERROR with the response, four
++    // cycles after the lookup. The unpacker's counters count at least two cycles after the half
++    // flit, and later while the unpacker is busy. Take 12 cycles, the transit limit of an idle
++    // block, as their latest edge, because the Interface bounds them only from below.
++    function void count_event(int index);
++      counter_event_t event_entry;
++      counter_event_t last_entry;
 +      case (index)
-+        0: cnt_no_credit = value;
-+        1: cnt_orphan_data = value;
-+        2: cnt_lookup_error = value;
-+        3: cnt_format_error = value;
-+        default: cnt_discard = value;
++        0: cnt_no_credit++;
++        1: cnt_orphan_data++;
++        2: cnt_lookup_error++;
++        3: cnt_format_error++;
++        default: cnt_discard++;
 +      endcase
-+    endfunction
++      event_entry.counter = index;
++      event_entry.earliest = edge_now + 2;
++      event_entry.latest = edge_now + UNPACKER_LATEST;
++      if (index == 2 || index == 4) begin
++        event_entry.earliest = edge_now + (index == 2 ? 4 : 1);
++        event_entry.latest = event_entry.earliest;
++      end
++      event_entry.count = 1;
 +
-+    // counter values once the core events of an edge are in
-+    function void record_counters(int edge_index);
-+      for (int c = 0; c < COUNTERS; c++) counter_history[edge_index % HISTORY][c] = counter_value(c);
++      // merge the events of one transfer
++      if (counter_events.size() != 0) begin
++        last_entry = counter_events[counter_events.size() - 1];
++        if (last_entry.counter == index && last_entry.earliest == event_entry.earliest &&
++            last_entry.latest == event_entry.latest) begin
++          event_entry.count += last_entry.count;
++          void'(counter_events.pop_back());
++        end
++      end
++      counter_events.push_back(event_entry);
 +    endfunction
 +
 +    // write to a counter accepted at edge W, the current edge
-+    // The counter restarts at edge W+1 with the events that it sees from there on. The model takes an
-+    // event at the edge of its port transfer, and the counter sees it counter_delay cycles later, so
-+    // the events of the last counter_delay edges survive.
++    // The counter starts again at edge W+1 with the events that it counts there.
 +    function void clear_counter(int index);
-+      int kept;
-+      kept = counter_value(index) - counter_history[(edge_now - counter_delay[index]) % HISTORY][index];
-+      if (kept < 0) kept = 0;
-+      if (trace) $display("trace %0d: clear of counter %0d at %0d keeps %0d", edge_now, index, counter_value(index), kept);
-+      value_before_clear[index] = counter_history[(edge_now - counter_delay[index]) % HISTORY][index];
-+      clear_edge[index] = edge_now;
-+      set_counter(index, kept);
++      counter_clear_t clear;
++      if (trace) $display("trace %0d: clear of counter %0d", edge_now, index);
++      clear.counter = index;
++      clear.edge_w = edge_now;
++      counter_clears.push_back(clear);
++      case (index)
++        0: cnt_no_credit = 0;
++        1: cnt_orphan_data = 0;
++        2: cnt_lookup_error = 0;
++        3: cnt_format_error = 0;
++        default: cnt_discard = 0;
++      endcase
++    endfunction
++
++    // core reset at edge R: every counter starts again at edge R+1 and counts nothing in flight
++    function void reset_counters(int edge_r);
++      counter_event_t kept[$];
++      counter_event_t entry;
++      counter_clear_t clear;
++      foreach (counter_events[i]) begin
++        entry = counter_events[i];
++        if (entry.earliest > edge_r) continue;
++        if (entry.latest > edge_r) entry.latest = edge_r;
++        kept.push_back(entry);
++      end
++      counter_events = kept;
++      for (int c = 0; c < COUNTERS; c++) begin
++        clear.counter = c;
++        clear.edge_w = edge_r;
++        counter_clears.push_back(clear);
++      end
++    endfunction
++
++    // lowest and highest value that a counter can hold after a clk edge
++    function void counter_range(int index, int edge_index, output int low, output int high);
++      int start;
++      start = -1;
++      foreach (counter_clears[i])
++        if (counter_clears[i].counter == index && counter_clears[i].edge_w + 1 <= edge_index)
++          start = counter_clears[i].edge_w + 1;
++      low = 0;
++      high = 0;
++      foreach (counter_events[i]) begin
++        if (counter_events[i].counter != index) continue;
++        if (counter_events[i].earliest >= start && counter_events[i].latest <= edge_index) low += counter_events[i].count;
++        if (counter_events[i].latest >= start && counter_events[i].earliest <= edge_index) high += counter_events[i].count;
++      end
 +    endfunction
 +
      function bit [31:0] saturate(int value);
        return (value > COUNTER_MAX) ? COUNTER_MAX : value;
      endfunction
  
-     // expected read data and the bits that can be judged
+-    // expected read data and the bits that can be judged
 -    function void axi_read(bit [11:0] address, output bit [31:0] value, output bit [31:0] mask);
-+    // A counter read accepted at the edge of its clear or before returns the value from before the clear.
-+    function void axi_read(bit [11:0] address, int accept_edge, output bit [31:0] value, output bit [31:0] mask);
++    // expected read data, its highest value and the bits that can be judged
++    // A counter read accepted at clk_axi edge A returns the counter's value at the clk edge before A.
++    function void axi_read(bit [11:0] address, int accept_edge, output bit [31:0] value, output bit [31:0] high,
++        output bit [31:0] mask);
 +      int index;
++      int low_count;
++      int high_count;
        mask = 32'hFFFF_FFFF;
 +      index = counter_index(address);
-+      if (index >= 0 && accept_edge <= clear_edge[index]) begin
-+        value = saturate(value_before_clear[index]);
++      if (index >= 0) begin
++        counter_range(index, accept_edge - 1, low_count, high_count);
++        value = saturate(low_count);
++        high = saturate(high_count);
 +        return;
 +      end
        case (address)
          REG_CTRL: value = {31'b0, ctrl_enable};
          REG_REQ_LIMIT: value = {21'b0, req_limit};
+@@ -666,13 +800,9 @@
+         end
+         REG_TAGS_BUSY: value = busy_count;
+         REG_TAGS_PARAM: value = tags;
+-        REG_CNT_NO_CREDIT: value = saturate(cnt_no_credit);
+-        REG_CNT_ORPHAN_DATA: value = saturate(cnt_orphan_data);
+-        REG_CNT_LOOKUP_ERROR: value = saturate(cnt_lookup_error);
+-        REG_CNT_FORMAT_ERROR: value = saturate(cnt_format_error);
+-        REG_CNT_DISCARD: value = saturate(cnt_discard);
+         default: value = 0;
+       endcase
++      high = value;
+     endfunction
+ 
+     // credit grant seen on the credit-return port
+@@ -690,19 +820,19 @@
+       slot_t header;
+       group = edge_index;
+       if (!running) begin
+-        cnt_discard++;
++        count_event(4);
+         return;
+       end
+       if (!first) begin
+         if (!first_seen || !second_due) begin
+-          cnt_discard++;
++          count_event(4);
+           return;
+         end
+         for (int s = 8; s <= 14; s++) take_slot(later_kinds[s], slot_of(data, s - 8));
+         second_due = 0;
+         return;
+       end
+-      if (second_due) cnt_format_error++;
++      if (second_due) count_event(3);
+       first_seen = 1;
+       header = slot_of(data, 0);
+       for (int s = 1; s <= 14; s++) later_kinds[s] = header[2*s-2 +: 2];
+@@ -716,7 +846,7 @@
+         KIND_HEADER: take_header(slot);
+         KIND_DATA: begin
+           if (ingress_owners.size() == 0) begin
+-            cnt_orphan_data++;
++            count_event(1);
+           end else begin
+             id = ingress_owners[0];
+             lines[id].slots[lines[id].received] = slot;
+@@ -724,7 +854,7 @@
+             if (lines[id].received == 4) void'(ingress_owners.pop_front());
+           end
+         end
+-        KIND_RESERVED: cnt_format_error++;
++        KIND_RESERVED: count_event(3);
+         default: ;
+       endcase
+     endfunction
+@@ -741,12 +871,12 @@
+           continue;
+         end
+         if (kind > MSG_DRS) begin
+-          cnt_format_error++;
++          count_event(3);
+           return;
+         end
+         size = pbr_units(kind);
+         if (unit + size > 4) begin
+-          cnt_format_error++;
++          count_event(3);
+           return;
+         end
+         take_message(kind, slot[32*unit +: 32], slot[32*(unit+1) +: 32], (size == 3) ? slot[32*(unit+2) +: 32] : 32'b0);
+@@ -767,7 +897,7 @@
+       if (kind == MSG_REQ || kind == MSG_BISNP) begin
+         c = (kind == MSG_BISNP) ? 1 : 0;
+         if (credits[c] == 0) begin
+-          cnt_no_credit++;
++          count_event(0);
+           drops++;
+           return;
+         end
+@@ -956,7 +1086,7 @@
+       response.opclass = 0;
+       if (!running || tag >= tags || !entries[tag].busy) begin
+         response.error = 1;
+-        cnt_lookup_error++;
++        count_event(2);
+       end else begin
+         response.port = entries[tag].port;
+         response.tag = entries[tag].tag;
 --- a/tb/kerf_epc_tb.sv
 +++ b/tb/kerf_epc_tb.sv
 @@ -187,12 +187,14 @@
@@ -173,25 +315,27 @@
      b_hold = 0;
      r_hold = 0;
      r_held_data = 0;
-@@ -382,6 +391,9 @@
-       core.judging = 1;
-     end
+@@ -504,6 +513,7 @@
  
-+    // counters after this edge's core events
-+    model.record_counters(edge_count);
-+
-     // AXI domain
-     if (axi_edge) begin
-       axi_fire = advance_domain(axi, rst_axi_n, edge_count);
-@@ -537,7 +549,7 @@
+   function automatic void axi_transfers();
+     bit [31:0] want;
++    bit [31:0] want_high;
+     bit [31:0] mask;
+ 
+     // write response
+@@ -537,8 +547,10 @@
          end else begin
            rd_value = seen_axi_rdata;
            if (rd_check) begin
 -            model.axi_read(rd_address, want, mask);
-+            model.axi_read(rd_address, rd_accept_edge, want, mask);
-             if ((rd_value & mask) != (want & mask))
+-            if ((rd_value & mask) != (want & mask))
++            model.axi_read(rd_address, rd_accept_edge, want, want_high, mask);
++            if (want_high != want && (rd_value < want || rd_value > want_high))
++              fail($sformatf("register %03h read %08h, expected %08h to %08h", rd_address, rd_value, want, want_high));
++            else if (want_high == want && (rd_value & mask) != (want & mask))
                fail($sformatf("register %03h read %08h, expected %08h (mask %08h)", rd_address, rd_value, want, mask));
            end
+           rd_busy = 0;
 @@ -556,12 +568,16 @@
      // address and write data
      if (axi_awvalid && seen_axi_awready) wr_aw_done = 1;
@@ -258,15 +402,15 @@
      while (!rd_done) begin
        step(1);
        waited++;
-@@ -1167,6 +1192,7 @@
-       "counters": test_counters();
-       "config": test_config();
-       "errors": test_errors();
-+      "counter_clear": test_counter_clear();
-       "random": test_random();
-       default: fail($sformatf("unknown test %s", test_name));
-     endcase
-@@ -2238,6 +2264,267 @@
+@@ -1949,6 +1974,7 @@
+     step(20);
+     check_all_registers();
+     finish_checks();
++    counter_clear_checks();
+   endtask
+ 
+   // register behaviour and the limit check
+@@ -2238,6 +2264,392 @@
      finish_checks();
    endtask
  
@@ -288,13 +432,22 @@
 +    lookup_script.push_back(tag);
 +  endfunction
 +
-+  // events of a counter, taken by the counter at a given edge
++  // cycles from the port transfer to the clk edge that counts its event
++  // CNT_DISCARD and CNT_LOOKUP_ERROR count at a known edge. The unpacker's counters count at least
++  // two cycles after the half flit, so this is their earliest edge.
++  function automatic int count_delay(int counter);
++    case (counter)
++      2: return 4;
++      4: return 1;
++      default: return 2;
++    endcase
++  endfunction
++
++  // events of a counter from one port transfer at a given edge
 +  // Lookups are of free tags, and requests find no credit. The other events lie in the first slots
 +  // of a first half flit, whose second half of empty slots follows in the next cycle.
-+  function automatic void plan_event(int counter, int count_edge, int events = 1);
++  function automatic void plan_event(int counter, int port_edge, int events = 1);
 +    kerf_epc_flit flit;
-+    int port_edge;
-+    port_edge = count_edge - model.counter_delay[counter];
 +    flit = new();
 +    case (counter)
 +      0: flit.put_message(1, 0, message_of(MSG_REQ));
@@ -312,11 +465,23 @@
 +    endcase
 +  endfunction
 +
++  // seven orphan slots or reserved kinds in each half of a flit
++  function automatic void plan_full_flit(int counter, int port_edge);
++    kerf_epc_flit flit;
++    flit = new();
++    for (int s = 1; s <= 14; s++) begin
++      if (counter == 1) flit.set_data(s, random_slot());
++      else flit.set_reserved(s);
++    end
++    push_half_at(1, flit.first_half(), port_edge);
++    push_half_at(0, flit.second_half(), port_edge + 1);
++  endfunction
++
 +  task automatic settle();
 +    wait_fabric_idle();
 +    wait_lookups_done();
 +    while (wr_busy || rd_busy) step(1);
-+    step(10);
++    step(14);
 +  endtask
 +
 +  task automatic wait_edge(int edge_index);
@@ -326,7 +491,7 @@
 +  // events of a counter well away from any clear
 +  task automatic raise_counter(int counter, int events);
 +    for (int i = 0; i < events; i++) begin
-+      plan_event(counter, edge_count + 8);
++      plan_event(counter, edge_count + 6);
 +      step(4);
 +    end
 +    settle();
@@ -362,40 +527,62 @@
 +    if (value != expected) fail($sformatf("%s: %s reads %0d, expected %0d", label, counter_names[counter], value, expected));
 +  endtask
 +
-+  // one event at edge W-1, W, W+1 or W+2 of a clear; only the last two are counted
++  // events around a clear at edge W, of which only those counted from edge W+1 on are kept
 +  task automatic clear_around_events();
++    int exact_counters[2];
++    int unpacker_counters[3];
 +    int edge_w;
-+    for (int c = 0; c < 5; c++) begin
-+      $display("[%0d] counter_clear: %s cleared with one event at each core edge around edge W", edge_count, counter_names[c]);
++    int c;
++
++    // events of CNT_LOOKUP_ERROR and CNT_DISCARD counted at edges W-1 to W+3
++    exact_counters = '{2, 4};
++    foreach (exact_counters[k]) begin
++      c = exact_counters[k];
++      $display("[%0d] counters: %s cleared with one event counted at each clk edge from W-1 to W+3", edge_count,
++        counter_names[c]);
++      for (int offset = -1; offset <= 3; offset++) begin
++        raise_counter(c, 3);
++        align_clear(edge_w);
++        plan_event(c, edge_w + offset - count_delay(c));
++        send_clear(c, edge_w, $urandom());
++        settle();
++        expect_counter({"event counted at edge ", edge_name(offset)}, c, offset >= 1 ? 1 : 0);
++      end
++    end
++
++    // half flits taken at edges W-1 to W+2, which the unpacker counts from edge W+1 on
++    unpacker_counters = '{0, 1, 3};
++    foreach (unpacker_counters[k]) begin
++      c = unpacker_counters[k];
++      $display("[%0d] counters: %s cleared with one event in a half flit taken at each clk edge from W-1 to W+2",
++        edge_count, counter_names[c]);
 +      for (int offset = -1; offset <= 2; offset++) begin
 +        raise_counter(c, 3);
 +        align_clear(edge_w);
 +        plan_event(c, edge_w + offset);
 +        send_clear(c, edge_w, $urandom());
 +        settle();
-+        expect_counter({"event at edge ", edge_name(offset)}, c, offset >= 1 ? 1 : 0);
++        expect_counter({"half flit taken at edge ", edge_name(offset)}, c, 1);
 +      end
 +    end
 +
-+    // seven events of one cycle in each of the two core cycles of the AXI cycle
-+    for (int c = 1; c <= 3; c += 2) begin
-+      $display("[%0d] counter_clear: %s cleared with seven events a cycle around edge W", edge_count, counter_names[c]);
-+      for (int offset = -1; offset <= 0; offset++) begin
-+        raise_counter(c, 2);
-+        align_clear(edge_w);
-+        plan_event(c, edge_w + offset, 7);
-+        plan_event(c, edge_w + offset + 2, 7);
-+        send_clear(c, edge_w, 4'h0);
-+        settle();
-+        expect_counter({"seven events at edges ", edge_name(offset), " and ", edge_name(offset + 2)}, c, 7);
-+      end
++    // a flit of fourteen events whose halves are taken at edges W-1 and W
++    for (c = 1; c <= 3; c += 2) begin
++      $display("[%0d] counters: %s cleared with seven events in each half flit, taken at edges W-1 and W", edge_count,
++        counter_names[c]);
++      raise_counter(c, 2);
++      align_clear(edge_w);
++      plan_full_flit(c, edge_w - 1);
++      send_clear(c, edge_w, 4'h0);
++      settle();
++      expect_counter("seven events in each half", c, 14);
 +    end
 +  endtask
 +
 +  // a clear leaves the other four counters and every other register alone
 +  task automatic clear_one_counter();
 +    int expected[5];
-+    $display("[%0d] counter_clear: each counter cleared alone, with random data and with axi_wstrb at 0", edge_count);
++    $display("[%0d] counters: each counter cleared alone, with random data and with axi_wstrb at 0", edge_count);
 +    for (int c = 0; c < 5; c++) begin
 +      axi_write(counter_address(c), $urandom(), 4'h0);
 +      raise_counter(c, c + 2);
@@ -416,23 +603,31 @@
 +        end
 +      end
 +    end
++
++    // write next to each counter, off its word address
++    $display("[%0d] counters: writes inside each counter's word but off its address clear nothing", edge_count);
++    for (int c = 0; c < 5; c++) axi_write(counter_address(c) + 12'($urandom_range(3, 1)), $urandom(), 4'hF);
++    step(4);
++    for (int c = 0; c < 5; c++) expect_counter("after writes off the counter addresses", c, expected[c]);
 +  endtask
 +
-+  // reads of a counter accepted one AXI cycle before edge W, at it and one after
-+  // From edge W on an event at edge W+1 comes with the clear. The model judges a counter read from
-+  // the events that it holds when the data arrive, so no event is in flight for the earliest read.
++  // reads of a counter accepted at edges W-2, W and W+2 around its clear
++  // CNT_LOOKUP_ERROR and CNT_DISCARD also get events counted at edges W-1, W and W+1. A read at
++  // edge A returns the value of edge A-1, so the read at W sees the event of W-1 and the read at
++  // W+2 only the event of W+1.
 +  task automatic read_around_clear();
++    bit [31:0] old_value;
 +    int edge_w;
-+    int old_value;
++    int exact;
 +    int want;
-+    int after;
 +    for (int c = 0; c < 5; c++) begin
-+      $display("[%0d] counter_clear: %s read around its clear", edge_count, counter_names[c]);
-+      raise_counter(c, 4);
++      $display("[%0d] counters: %s read around its clear", edge_count, counter_names[c]);
++      exact = (c == 2 || c == 4) ? 1 : 0;
 +      for (int read_offset = -2; read_offset <= 2; read_offset += 2) begin
-+        old_value = model.counter_value(c);
++        raise_counter(c, 2);
++        axi_read(counter_address(c), 1, old_value);
 +        align_clear(edge_w);
-+        if (read_offset >= 0) plan_event(c, edge_w + 1);
++        if (exact) for (int e = -1; e <= 1; e++) plan_event(c, edge_w + e - count_delay(c));
 +        if (read_offset < 0) begin
 +          wait_edge(edge_w - clear_lead + read_offset);
 +          axi_read_start(counter_address(c), 1);
@@ -447,26 +642,25 @@
 +        if (wr_accept_edge != edge_w || rd_accept_edge != edge_w + read_offset)
 +          fail($sformatf("clear and read accepted at edges %0d and %0d, the test planned %0d and %0d", wr_accept_edge,
 +            rd_accept_edge, edge_w, edge_w + read_offset));
-+        want = read_offset <= 0 ? old_value : 1;
-+        after = read_offset >= 0 ? 1 : 0;
++        want = read_offset < 0 ? old_value : (read_offset == 0 ? old_value + exact : exact);
 +        if (rd_value != want)
 +          fail($sformatf("%s read accepted at edge %s returned %0d, expected %0d", counter_names[c], edge_name(read_offset),
 +            rd_value, want));
 +        settle();
-+        expect_counter("after the read", c, after);
++        expect_counter("after the read", c, exact);
 +      end
 +    end
 +  endtask
 +
-+  // clear of CNT_FORMAT_ERROR at its limit while first halves of reserved kinds keep coming
-+  // Each half flit abandons the one before and brings seven reserved kinds, and the counter takes
-+  // all eight format errors at one edge, so it gains eight a cycle.
++  // clear of CNT_FORMAT_ERROR at its limit as first halves of reserved kinds start to come
++  // Each half flit abandons the one before and brings seven reserved kinds, so the counter gains
++  // eight a cycle. The first is taken at edge W-1, the earliest that the unpacker counts after W.
 +  task automatic clear_saturated();
 +    kerf_epc_flit flit;
 +    half_t half;
 +    int edge_w;
 +    int stop_edge;
-+    $display("[%0d] counter_clear: CNT_FORMAT_ERROR driven to its limit", edge_count);
++    $display("[%0d] counters: CNT_FORMAT_ERROR driven to its limit", edge_count);
 +    flit = new();
 +    for (int s = 1; s <= 14; s++) flit.set_reserved(s);
 +    half = flit.first_half();
@@ -478,38 +672,98 @@
 +    step(5);
 +    expect_counter("at the limit", 3, COUNTER_MAX);
 +
-+    // clear amid the half flits, stop them at a known edge, then close the flit
-+    $display("[%0d] counter_clear: saturated counter cleared while it gains eight a cycle", edge_count);
++    // clear with the half flits from edge W-1 on, stop them at a known edge, then close the flit
++    $display("[%0d] counters: saturated counter cleared while it gains eight a cycle", edge_count);
 +    align_clear(edge_w);
 +    stop_edge = edge_w + 6;
-+    push_half_at(1, half, edge_count + 2);
++    push_half_at(1, half, edge_w - 1);
 +    while (planned_accept_edge < stop_edge) push_half_at(1, half, planned_accept_edge + 1);
 +    push_half_at(0, flit.second_half(), stop_edge + 1);
 +    send_clear(3, edge_w, 4'h0);
 +    settle();
 +    if (last_accept_edge != stop_edge + 1)
 +      fail($sformatf("last half flit accepted at edge %0d, the test planned edge %0d", last_accept_edge, stop_edge + 1));
-+    // the half flits from edge W-1 on reach the counter from edge W+1, and the second half adds seven
 +    expect_counter("cleared at the limit", 3, 8 * (stop_edge - edge_w + 2) + 7);
 +    raise_counter(3, 2);
 +    expect_counter("counting again", 3, 8 * (stop_edge - edge_w + 2) + 9);
 +  endtask
 +
-+  // B1 counter clear
-+  task automatic test_counter_clear();
++  // clears inside a core reset from edge R to edge E
++  // Writes to CNT_DISCARD at edge R+2 and to CNT_LOOKUP_ERROR at edge E have no effect, so the
++  // discards and lookup errors of the first cycles after the reset are all counted.
++  task automatic clear_in_core_reset();
++    int edge_w;
++    int edge_r;
++    int edge_e;
++    align_clear(edge_w);
++    edge_r = edge_w - 2;
++    edge_e = edge_r + 14;
++    $display("[%0d] counters: clears at edges R+2 and E of a core reset from edge %0d to %0d", edge_count, edge_r, edge_e);
++
++    // drop rst_core_n after edge R-2 and raise it after edge E-2
++    fork
++      begin
++        wait_edge(edge_r - 2);
++        rst_core_n = 0;
++        wait_edge(edge_e - 2);
++        rst_core_n = 1;
++      end
++    join_none
++    send_clear(4, edge_w, $urandom());
++    if (core.edge_r != edge_r) fail($sformatf("core reset edge R at %0d, the test planned edge %0d", core.edge_r, edge_r));
++
++    // queue two half flits to discard behind the one held through the reset, and two lookups
++    push_half(0, random_half(), 0, 0, 0, 0);
++    push_half(0, random_half(), 0, 0, 0, 0);
++    lookup_at(edge_e + 1);
++    lookup_at(edge_e + 2);
++    send_clear(2, edge_e, $urandom());
++    if (core.edge_e != edge_e) fail($sformatf("core reset edge E at %0d, the test planned edge %0d", core.edge_e, edge_e));
++    settle();
++    expect_counter("discards after clears inside the core reset", 4, 3);
++    expect_counter("lookup errors after clears inside the core reset", 2, 2);
++    check_all_registers();
++  endtask
++
++  // counter write accepted at edge R of an AXI reset: it clears its counter and gets no response
++  task automatic clear_at_axi_reset();
++    int edge_w;
++    $display("[%0d] counters: CNT_LOOKUP_ERROR cleared by a write accepted at edge R of an AXI reset", edge_count);
++    raise_counter(2, 3);
++    align_clear(edge_w);
++    plan_event(2, edge_w - count_delay(2));
++    plan_event(2, edge_w + 1 - count_delay(2));
++
++    // drop rst_axi_n after clk_axi edge W-4, so that edges W-2 and W sample it low
++    fork
++      begin
++        wait_edge(edge_w - 4);
++        rst_axi_n = 0;
++        wait_edge(edge_w + 14);
++        rst_axi_n = 1;
++      end
++    join_none
++    wait_edge(edge_w - clear_lead);
++    axi_write_start(counter_address(2), $urandom(), $urandom());
++    wait_edge(edge_w);
++    if (axi.edge_r != edge_w || wr_accept_edge != edge_w)
++      fail($sformatf("write accepted at edge %0d, AXI reset edge R at %0d, the test planned both at edge %0d",
++        wr_accept_edge, axi.edge_r, edge_w));
++
++    // abandon the write as a master reset with the block would, so that a late response fails
++    wr_busy = 0;
++    while (axi.in_reset) step(1);
++    settle();
++    expect_counter("after a clear at edge R of an AXI reset", 2, 1);
++    check_all_registers();
++  endtask
++
++  // B1 counter clear, from a core reset on
++  task automatic counter_clear_checks();
 +    kerf_epc_flit flit;
 +    int edge_a;
 +    counter_names = '{"CNT_NO_CREDIT", "CNT_ORPHAN_DATA", "CNT_LOOKUP_ERROR", "CNT_FORMAT_ERROR", "CNT_DISCARD"};
-+    bring_up(4, 4);
 +    host_mode = HOST_ALWAYS;
-+
-+    // spend every credit, so that later requests are dropped
-+    flit = new();
-+    for (int s = 1; s <= 4; s++) flit.put_message(s, 0, message_of(MSG_REQ));
-+    for (int s = 5; s <= 8; s++) flit.put_message(s, 0, message_of(MSG_BISNP));
-+    push_flit(flit, 0, 1, 0);
-+    wait_drained();
-+    settle();
 +
 +    // measure how long after a clk_axi edge the slave accepts a write handed over then
 +    while (!axi_edge) step(1);
@@ -517,17 +771,32 @@
 +    axi_write_start(REG_CNT_DISCARD, $urandom(), 4'h0);
 +    while (wr_busy) step(1);
 +    clear_lead = wr_accept_edge - edge_a;
-+    $display("[%0d] counter_clear: a write handed over after a clk_axi edge is accepted %0d cycles later", edge_count, clear_lead);
++    $display("[%0d] counters: a counter write handed over after a clk_axi edge is accepted %0d cycles later", edge_count, clear_lead);
 +    if (clear_lead < 2 || clear_lead % 2 != 0) begin
 +      fail($sformatf("write accepted %0d cycles after a clk_axi edge, not at a later clk_axi edge", clear_lead));
 +      end_run();
 +    end
++    settle();
++    clear_in_core_reset();
++
++    // start again and spend every credit, so that later requests are dropped
++    enable_core(4, 4);
++    if (!model.running) begin
++      fail("core did not start again");
++      end_run();
++    end
++    flit = new();
++    for (int s = 1; s <= 4; s++) flit.put_message(s, 0, message_of(MSG_REQ));
++    for (int s = 5; s <= 8; s++) flit.put_message(s, 0, message_of(MSG_BISNP));
++    push_flit(flit, 0, 1, 0);
++    wait_drained();
 +    settle();
 +
 +    clear_around_events();
 +    clear_one_counter();
 +    read_around_clear();
 +    clear_saturated();
++    clear_at_axi_reset();
 +    finish_checks();
 +  endtask
 +

@@ -59,7 +59,9 @@ proc port_net {port} {
 }
 
 # add a cell and its output net
-# Every new cell and net is listed, so that placement, routing and the change list find them.
+# Every new cell and net is listed, so that placement, routing and the change list find them. A
+# gate's output net takes the gate's name and the gate the name with _cell, because a Verilog
+# netlist cannot hold a cell and a net of one name.
 set new_cells {}
 set new_nets {}
 set rewired_nets {}
@@ -68,9 +70,14 @@ proc add_cell {master name pins {output ""} {net_name ""}} {
   if {$cell_master eq "NULL"} {
     fail "no master $master"
   }
-  set inst [odb::dbInst_create $::block $cell_master u_control_registers/$name]
+  set inst_name $name
+  if {$output ne "" && $net_name eq ""} {
+    set net_name $name
+    set inst_name ${name}_cell
+  }
+  set inst [odb::dbInst_create $::block $cell_master u_control_registers/$inst_name]
   if {$inst eq "NULL"} {
-    fail "could not create u_control_registers/$name"
+    fail "could not create u_control_registers/$inst_name"
   }
   foreach {pin net} $pins {
     set iterm [$inst findITerm $pin]
@@ -82,9 +89,6 @@ proc add_cell {master name pins {output ""} {net_name ""}} {
   lappend ::new_cells $inst
   if {$output eq ""} {
     return $inst
-  }
-  if {$net_name eq ""} {
-    set net_name $name
   }
   set net [odb::dbNet_create $::block u_control_registers/$net_name]
   [$inst findITerm $output] connect $net
