@@ -114,3 +114,101 @@ The status is that of the 1.0 release runs at commit ``556ad4a`` (run 18), in wh
        This changes the fix of DR-5.
      - ``test=reset_timing``
      - passes
+
+Review of the B1 counter clear
+------------------------------
+
+The counter clear of B1 changes the Interface, so Interface, Registers and Counter clear (B1) were reviewed from the requirements and those sections alone before the sign-off of B1.
+Edges are ``clk`` edges, with ``clk_axi`` rising at the even ones, and the clearing write is accepted at edge W.
+The B1 bench runs its clear checks in ``test=counters`` of the patched testbench (eco/b1/bench.patch).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 18 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - CR-1
+     - Reads of a counter accepted at W and W+2.
+       The old rule (a value from an edge at most two cycles before ``axi_rvalid``) let the read at W+2 return the old count, which the clear section forbids.
+     - high
+     - Registers now gives one edge: a counter read accepted at edge A returns the value taken at the ``clk`` edge before A.
+     - ``test=counters``: reads accepted at W-2 and W return the old value, a read at W+2 the new one
+     - passes (run 19)
+   * - CR-2
+     - A read and a clear accepted at the same edge W.
+       The events counted at W appear neither in the read nor in the counter, so software cannot read rates without a loss.
+     - high
+     - No change to the function: the clear is registered on ``clk_axi`` so that the AXI inputs stay off the core's next-state paths.
+       The Interface now says that a read and a clear at the same edge lose exactly the events counted at edge W.
+     - ``test=counters``: for ``CNT_DISCARD`` and ``CNT_LOOKUP_ERROR``, one event counted at each edge from W-1 to W+3, of which only those from W+1 on are kept
+     - passes (run 19)
+   * - CR-3
+     - A request without credit in a half flit taken at W-1.
+       The text named the counting edge, which no port shows, so a bench could not predict whether the event survives.
+     - medium
+     - The Interface gives the counting edge of each counter in a table, and states that the order is free for the unpacker's three counters for half flits taken before W.
+     - ``test=counters``: the same for the two exact counters, and half flits taken at each edge from W-1 to W+2 for the unpacker's three, whose events must all be kept
+     - passes (run 19); a clear one cycle early is not caught on the unpacker's three counters, because their counting edge is not fixed
+   * - CR-4
+     - A driver that clears after each read runs on A0 and reads totals that grow to 65,535 as if they were rates.
+       No register tells B1 apart.
+     - medium
+     - None, because the change may add no register.
+       The Interface and the Integration notes say that software cannot tell the revisions apart by a register.
+     - none, a documented limit
+     - open, as documented
+   * - CR-5
+     - A counter write accepted at edge R of an AXI reset.
+       The clear section said that ``axi_bvalid`` rises at W, while Resets says that handshake outputs are low after R.
+     - medium
+     - The clear section now says that such a write clears its counter and gets no response.
+     - ``test=counters``: a counter write accepted at edge R, after which any response fails the run
+     - passes (run 19)
+   * - CR-6
+     - AW offered at one edge and W four cycles later left edge W undefined.
+     - medium
+     - Registers now states that ``axi_awready`` and ``axi_wready`` rise together only after both valids are high.
+     - the bench always offers AW and W together and checks the accept edge; AW alone is not offered
+     - stated, not tested with AW alone
+   * - CR-7
+     - A second counter write offered while the first response waits on ``axi_bready``.
+       The text gave no rule for when it is accepted.
+     - medium
+     - Registers now states that the readies stay low while a response waits.
+     - not tested with ``axi_bready`` held low
+     - stated, not tested
+   * - CR-8
+     - A read and a write of one counter at one edge: Registers said old or new in free order, the clear section said old.
+     - low
+     - The free order now applies to RW registers only.
+     - ``test=counters``: read accepted at W
+     - passes (run 19)
+   * - CR-9
+     - A write to 0x022 could clear ``CNT_NO_CREDIT`` or be ignored.
+     - low
+     - The clear section says that the address must match exactly.
+     - ``test=counters``: writes inside a counter's word but off its address (0x022 among them) clear nothing
+     - passes (run 19)
+   * - CR-10
+     - A clear whose clearing edge is edge R of a core reset shows one cycle's events at R and 0 after.
+     - low
+     - The clear section now says that a clear at R or earlier acts as usual and one at R+1 to E+1 has no visible effect.
+     - ``test=counters``: clears at R+2 and at E leave the events just after the reset counted
+     - passes (run 19); a clear at R or earlier with a read at R+1 is not tested
+   * - CR-11
+     - With ``test_mode`` at 1, ``clk_axi`` is ``clk``, so the clearing edge is no longer one before the next ``clk_axi`` edge.
+     - low
+     - The timing is stated for ``test_mode`` at 0.
+     - none needed, since AXI is not used in test mode
+     - closed by the text
+   * - CR-12
+     - A counter write during a core reset alone is accepted with OKAY, while no port may accept a transfer while the logic behind it is in reset.
+     - low
+     - The clear section says that the AXI slave keeps working during a core reset alone, and a counter write then has no visible effect.
+     - ``test=counters``, the same clears inside a core reset as for CR-10
+     - passes (run 19)

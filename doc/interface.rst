@@ -551,8 +551,8 @@ Each counter counts its events at these ``clk`` edges:
      - at least two cycles after the edge that takes the half flit, later when the unpacker is busy
 
 So a discarded half flit that is taken at edge W or later is counted after the clear, and one taken earlier is lost.
-The events of a half flit that is taken at edge W or later are counted after the clear by the unpacker's three counters too.
-For a half flit taken earlier, the order of its events and the clear is free.
+The unpacker's three counters count the events of a half flit that is taken at edge W-1 or later after the clear too.
+For a half flit taken at edge W-2 or earlier, the order of its events and the clear is free.
 
 A read of the counter that is accepted at edge W returns the value from the ``clk`` edge before W, from before the clear.
 If you read and clear at the same edge, only the events counted at edge W are lost.

@@ -77,6 +77,34 @@ The figures are from commit ``1250043`` unless the row says otherwise.
      - undecided: abc pdr times out after 3,000 s at ``TAGS`` = 768, and smtbmc induction with Z3 after 1,800 s; ``lookup_fault`` is caught at the lookup-bank assertion
      - ``make formal``
 
+B1 bench
+--------
+
+B1's testbench is the same one with eco/b1/bench.patch applied, which make applies to a copy of the tree (``make b1-tree``) together with the RTL patch.
+It was written from Interface, Counter clear (B1), apart from the RTL patch.
+The model keeps each counted event with its earliest and latest counting edge, and each clear, so that a read is judged against a range where the Interface leaves the order free.
+The run list stays at 12, because ``signoff`` allows at most 12 runs, and ``test=counters`` runs the clear checks after its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of ``test=counters`` in B1
+     - What it drives and checks
+   * - clears inside a core reset
+     - clears of ``CNT_DISCARD`` at edge R+2 and of ``CNT_LOOKUP_ERROR`` at edge E, after which the events just after the reset are all counted (CR-10, CR-12)
+   * - events around the clear
+     - one event counted at each edge from W-1 to W+3 for ``CNT_DISCARD`` and ``CNT_LOOKUP_ERROR``, of which those from W+1 on are kept, and half flits taken at each edge from W-1 to W+2 for the unpacker's three counters, whose events are all kept (CR-2, CR-3)
+   * - seven events a cycle
+     - one flit of 7 and 7 orphan data slots or reserved kinds, its halves taken at W-1 and W
+   * - each counter alone
+     - a clear of each counter with strobes on and with ``axi_wstrb`` at 0, every register read after each, and writes inside a counter's word off its address (CR-9)
+   * - reads around the clear
+     - reads accepted at W-2, W and W+2 (CR-1, CR-8)
+   * - a saturated counter
+     - ``CNT_FORMAT_ERROR`` driven to 65,535, cleared while half flits arrive, read at exactly 71, and counting up again
+   * - a write at edge R of an AXI reset
+     - the write is accepted at R, clears its counter, and no response follows (CR-5)
+
 Surviving mutants
 -----------------
 
@@ -104,3 +132,7 @@ A fault that needs a second answer due on one particular tag is reached only at 
 The formal proof is meant to cover the allocator for every tag, and it is not finished.
 An earlier harness left the allocator's ``lookup_bank_next`` input unconnected, so earlier attempts proved nothing about the lookup's bank.
 The harness now registers the lookup request as the lookup port does, and checks grants only out of reset, because a grant in a reset cycle changes no state.
+
+In B1, the unpacker's three counters have no fixed counting edge, so a clear one cycle early is caught only on ``CNT_DISCARD`` and ``CNT_LOOKUP_ERROR``.
+The model gives those three counters a latest counting edge of 12 cycles after the half flit, which is the transit bound of an idle block, so a read in the middle of back-pressured traffic could be misjudged, and no test makes such a read.
+The order of a clear against half flits taken at W-2 to W-12 is not tested, and neither is a clear at edge R of a core reset with a read at R+1.

@@ -85,7 +85,7 @@ set removed [llength [lmap name [dict keys $start] {
 set changed [expr {[llength [lsort -unique [concat $added $moved $resized $swapped]]] + $removed}]
 set bound [expr {int(floor($limit_pct / 100.0 * $base_cells))}]
 
-# sign-off's frozen figures, counted from A0
+# sign-off's frozen figures, counted from the start database
 set frozen "not read"
 if {[info exists ::env(COUNT_REPORT)]} {
   if {![file exists $::env(COUNT_REPORT)]} {
@@ -110,10 +110,10 @@ set line [format "added %d moved %d resized %d swapped %d removed %d changed %d 
   $limit_pct $base_cells]
 set handle [open $::env(COUNT_OUT) w]
 puts $handle $line
-puts $handle "sign-off frozen figures from A0: $frozen"
+puts $handle "sign-off frozen figures against the start: $frozen"
 close $handle
 step $line
-step "sign-off frozen figures from A0: $frozen"
+step "sign-off frozen figures against the start: $frozen"
 if {$changed > $bound} {
   puts "count_changes: FAIL, the round changed $changed cells, over its bound of $bound"
   exit 1

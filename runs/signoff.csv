@@ -33,3 +33,20 @@ kerf_epc_b0,setup_slack_ns,0.006351
 kerf_epc_b0,synth_cells,72145
 kerf_epc_b0,timed_endpoints,74918
 kerf_epc_b0,wire_length_um,876078
+kerf_epc_b1,bench_flit_interval_cycles,4
+kerf_epc_b1,bench_lines_per_host_flit,3.04
+kerf_epc_b1,bench_lookup_latency_cycles,4
+kerf_epc_b1,bench_transit_latency_cycles,9
+kerf_epc_b1,cell_area_um2,11182
+kerf_epc_b1,core_area_um2,32838.4
+kerf_epc_b1,die_area_um2,34465.7
+kerf_epc_b1,excepted_endpoints,17128
+kerf_epc_b1,exceptions,8
+kerf_epc_b1,hold_slack_ns,0.005764
+kerf_epc_b1,max_delays_ns,10.889
+kerf_epc_b1,period_ns,0.889
+kerf_epc_b1,power_mw,104.291
+kerf_epc_b1,setup_slack_ns,0.006337
+kerf_epc_b1,synth_cells,72293
+kerf_epc_b1,timed_endpoints,74954
+kerf_epc_b1,wire_length_um,877213

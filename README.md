@@ -3,6 +3,7 @@
 Kerf-EPC is the fabric-to-host edge converter of one host-facing port of a CXL 3 fabric switch.
 It takes port-based-routing (PBR) half flits from the fabric crossbar, strips the port IDs, gives each request and back-invalidate snoop a host tag from a pool of `TAGS` (768), repacks the messages into 256-byte hierarchy-based-routing (HBR) flits for the host link layer, and answers tag lookups from the sibling host-to-fabric converter.
 The block is implemented flat in the ASAP7 kit with ten SRAM macros, for 1.08 GHz (revision A0) and then 1.125 GHz (revision B0, by timing ECO on the routed A0 database).
+Revision B1 adds to B0 a clear of the error counters by an AXI write, as a functional ECO on the routed B0 database.
 
 ![Final layout](runs/pictures/final_layout.png)
 
