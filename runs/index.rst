@@ -209,5 +209,15 @@ Instances count standard cells without tap cells and macros.
      - 0 (deck and router)
      - 81,064
      - 11,170
+   * - :doc:`19-b1-eco`
+     - ``7035de9``, layout of 16 with the B1 ECO
+     - B1 counter clear by functional ECO at 889 ps: SIGNOFF PASS
+     - +6.3 (sign-off, 889 ps)
+     - 0
+     - +5.8 (FF, every mode)
+     - 0
+     - 0 (deck and router)
+     - 81,178
+     - 11,182
 
 The B0 rounds have a table of their own in :doc:`b0-rounds`.
