@@ -219,5 +219,15 @@ Instances count standard cells without tap cells and macros.
      - 0 (deck and router)
      - 81,178
      - 11,182
+   * - :doc:`20-release-1.1`
+     - ``7035de9``, layouts of 14, 16 and 19
+     - ``signoff run --release`` of A0, B0 and B1: SIGNOFF PASS for all three
+     - +4.6 (A0), +6.4 (B0), +6.3 (B1)
+     - 0
+     - +5.8 (FF, every mode)
+     - 0
+     - 0 (deck and router)
+     - 81,064 (A0, B0), 81,178 (B1)
+     - 11,170 (A0, B0), 11,182 (B1)
 
 The B0 rounds have a table of their own in :doc:`b0-rounds`.

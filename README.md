@@ -63,7 +63,7 @@ The flow uses Yosys (with `read_slang`), OpenROAD and OpenSTA, Verilator, Icarus
 | `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF for each corner and the constraints of each mode, for A0, B0 and B1 in build/handoff/a0, b0 and b1 |
 | `make ci` | what CI runs: `signoff` lock, design, bench, mutants and coverage for A0 and, on the patched tree, for B1, the flow through global placement, `signoff run --early` of A0 and of B0 on the placed database, and the floorplan check with its bad-input case |
 
-CI runs `.ci/run`, which calls `make ci`. From a fresh clone with an empty home folder it passed all 6 steps in 10 min 26 s with 8 threads (commit `556ad4a`).
+CI runs `.ci/run`, which calls `make ci`. From a fresh clone with an empty home folder it passed all 7 steps in 18 min 5 s with 8 threads (commit `742e302`), of which the B1 bench, mutants and coverage took 9 min 8 s.
 The utilization and the other floorplan targets are held by `scripts/check_floorplan.tcl` in CI, and the command's own figures cover IR drop, so the project has no separate script for them.
 Make `build/` a link to a cache folder before long runs, since a run rewrites its stage folder.
 
@@ -81,6 +81,7 @@ Make `build/` a link to a cache folder before long runs, since a run rewrites it
 | Release | Commit | Content |
 |---|---|---|
 | 1.0 | `556ad4a` | A0 at 926 ps and B0 at 889 ps, both signed off; `signoff run --release` gave SIGNOFF PASS for each (run 18) |
+| 1.1 | `7035de9` | A0 at 926 ps, B0 and B1 at 889 ps, all three signed off; B1 adds the counter clear; `signoff run --release` gave SIGNOFF PASS for each (run 20) |
 
 ## Open
 
@@ -90,4 +91,4 @@ Make `build/` a link to a cache folder before long runs, since a run rewrites it
 - No register tells B1 from A0 and B0 (Integration notes, B1), and no revision carries spare cells, so a later fix needs new base layers.
 - In B1 a clear one cycle early is caught by the bench only on `CNT_DISCARD` and `CNT_LOOKUP_ERROR`, and a few review cases are stated but not tested (Verification, Known limits; Design review, CR-6 and CR-7).
 - CI runs `signoff run --early` for A0 and B0 on the placed A0 database, and not for B1, whose placed database is the ECO'd B0 layout that CI does not build.
-- CLEAN_RUN_LINE
+- `make signoff` from a clean checkout, which builds and signs off A0, B0 and B1 as one command, has not completed. It was started on commit `7035de9` and takes about 4.5 hours, more than was left for it, so it has no run record yet. A0 passed from a clean checkout and B0 on that clean build (run 17), and B1 passed its whole sign-off on the build of this folder (run 19).
