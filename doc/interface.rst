@@ -551,7 +551,7 @@ Each counter counts its events at these ``clk`` edges:
      - at least two cycles after the edge that takes the half flit, later when the unpacker is busy
 
 So a discarded half flit that is taken at edge W or later is counted after the clear, and one taken earlier is lost.
-The unpacker's three counters count the events of a half flit that is taken at edge W-1 or later after the clear too.
+For the unpacker's three counters, the events of a half flit taken at edge W-1 or later are counted after the clear too.
 For a half flit taken at edge W-2 or earlier, the order of its events and the clear is free.
 
 A read of the counter that is accepted at edge W returns the value from the ``clk`` edge before W, from before the clear.
@@ -559,8 +559,8 @@ If you read and clear at the same edge, only the events counted at edge W are lo
 A read accepted at any later ``clk_axi`` edge returns the count since the clear, so a read that you issue after the write's response never sees the old count.
 
 At edge R of an AXI reset a write can still be accepted, and it clears its counter, but no response follows.
-During a core reset alone the AXI slave keeps working, and counter writes are accepted with no effect that you can see.
-A clear that falls at edges R+1 to E+1 of a core reset has no such effect either, because the counters are 0 then and count from the end of the reset.
+During a core reset alone the AXI slave keeps working and accepts counter writes.
+A clear whose clearing edge falls at edges R+1 to E+1 of the core reset has no effect that you can see, because the counters are 0 then and count from the end of the reset.
 A clear at edge R or earlier acts as usual until the reset clears the counter at edge R+1.
 
 Resets

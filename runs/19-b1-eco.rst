@@ -1,5 +1,5 @@
 B1: counter clear by functional ECO on the B0 database
-=====================================================
+======================================================
 
 A review of the 1.0 interface found that the five error counters hold at 65,535 and clear only on a core reset.
 Once a counter has saturated it carries no information, and a core reset drops traffic and voids every tag, so software could neither read rates nor re-arm a counter on a running port.
