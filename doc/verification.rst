@@ -70,6 +70,18 @@ The figures are from commit ``1250043`` unless the row says otherwise.
    * - the whole sign-off of B0 round 1 at 889 ps and its own checks, with the change count
      - SIGNOFF PASS, 29 checks, and every own check passes (run 16)
      - ``make b0-signoff ROUND=1``
+   * - B1 testbench, mutants and coverage on the patched tree
+     - 15 of 15 items, 30 of 30 and 19 of 20 mutants, 100% of lines and branches (run 19)
+     - ``make function-ci-b1``
+   * - B1 mutants, second draw
+     - 28 of 30 and 20 of 20 caught, one of them in the clear logic (run 19)
+     - ``signoff run signoff/kerf_epc_b1.toml --only lock,design,bench,mutants --seed 2``
+   * - the patched testbench on the B0 RTL
+     - fails in ``test=counters``, as it must (run 19)
+     - a scratch configuration, not kept
+   * - the whole sign-off of B1 at 889 ps and its own checks, with the change count
+     - SIGNOFF PASS, 29 checks, and every own check passes (run 19)
+     - ``make b1-signoff``
    * - Murphi models
      - both pass, and each of 19 seeded faults is caught
      - ``make model``

@@ -2,6 +2,7 @@
 
 source flow/lib/flow.tcl
 source flow/kerf_epc/setup.tcl
+source eco/highlight.tcl
 source eco/settings.tcl
 
 # read the round's database and its list of swapped cells
@@ -17,30 +18,12 @@ foreach line [split [read $handle] \n] {
 }
 close $handle
 
-# draw the outline, macros and pins with the swapped cells highlighted
-proc draw_swaps {file names} {
-  gui::clear_highlights -1
-  gui::fit
-  gui::set_display_controls "*" visible false
-  gui::set_display_controls "Instances/*" visible true
-  gui::set_display_controls "Instances/StdCells/*" visible false
-  gui::set_display_controls "Instances/Physical/*" visible false
-  gui::set_display_controls "Layers/M4" visible true
-  gui::set_display_controls "Layers/M5" visible true
-  gui::set_display_controls "Shape Types/*" visible true
-  gui::set_display_controls "Misc/Scale bar" visible true
-  foreach name $names {
-    gui::highlight_inst $name 0
-  }
-  save_image -width 1600 $file
-}
-
 set pictures $round_dir/final/pictures
 file mkdir $pictures
 if {![info exists ::env(QT_QPA_PLATFORM)]} {
   set ::env(QT_QPA_PLATFORM) offscreen
 }
-gui::show [list draw_swaps $pictures/swaps_full.png $names] false
+gui::show [list draw_highlights $pictures/swaps_full.png $names {}] false
 if {![file exists $pictures/swaps_full.png]} {
   fail "no picture drawn: $pictures/swaps_full.png"
 }

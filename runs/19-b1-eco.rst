@@ -66,6 +66,7 @@ The finish and model stages of A0, pointed at build/b1, then wrote the views and
 The first layout gave each new gate and its output net one name, which a Verilog netlist cannot hold.
 Sign-off's Yosys read of that netlist stopped (``Cannot add cell \u_control_registers/b1_address_n_2 because a signal with the same name was already created``), so equiv, rtl, structure, crossings, frozen, power and IR could not run, and 108 nets read as having no parasitics.
 The gates now carry ``_cell``, and the same ECO, rerun, gave the same route.
+After the sign-off, the scan tracing of eco/b1/eco.tcl and the picture drawing were merged with their twins, and the ECO was run again: the DEF, the netlist, the stitching record and the SPEF came out the same.
 
 The finish stage reads hold with both corners loaded, and on the first layout it reported -10.7 ps at ``lookup_error_count[0]``, on a path from a ``clear_request`` flop on ``clk_axi``.
 Read with the FF Liberty alone, as sign-off reads it, the worst hold was +5.8 ps (the B0 figure), and the counters' D pins had 26 ps or more, so no hold cell was added.

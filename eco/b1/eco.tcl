@@ -196,24 +196,34 @@ set taken_flop [lindex $new_cells end]
 # stitch the new flops into the chains of their neighbours
 # Each group takes the place of its neighbour's scan successor, and the successor takes the last
 # new flop's output, so every chain keeps its order and grows by the group.
-proc scan_successor {net} {
+# the scan inputs and ports that a net reaches through buffers
+proc scan_loads {net} {
   set todo [list $net]
-  set found {}
+  set inputs {}
+  set ports {}
   while {[llength $todo] > 0} {
     set current [lindex $todo 0]
     set todo [lrange $todo 1 end]
+    foreach bterm [$current getBTerms] {
+      lappend ports [$bterm getName]
+    }
     foreach iterm [$current getITerms] {
       if {![$iterm isInputSignal]} {
         continue
       }
       set inst [$iterm getInst]
       if {[[$iterm getMTerm] getName] eq "SI"} {
-        lappend found $iterm
+        lappend inputs $iterm
       } elseif {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
         lappend todo [pin_net $inst Y]
       }
     }
   }
+  return [list $inputs $ports]
+}
+
+proc scan_successor {net} {
+  set found [lindex [scan_loads $net] 0]
   if {[llength $found] != 1} {
     fail "[$net getName] feeds [llength $found] scan inputs, not one"
   }
@@ -355,9 +365,13 @@ foreach inst $new_cells {
   puts $handle [format "cell %s %s %.3f %.3f" [$inst getName] [[$inst getMaster] getName] \
     [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
 }
+set net_lines {}
 foreach net $changed_nets {
   set kind [expr {[lsearch -exact $new_nets $net] >= 0 ? "new_net" : "rewired_net"}]
-  puts $handle "$kind [$net getName] [llength [$net getITerms]] pins"
+  lappend net_lines [list $kind [$net getName] [llength [$net getITerms]] pins]
+}
+foreach line [lsort -index 1 $net_lines] {
+  puts $handle [join $line " "]
 }
 close $handle
 step "wrote $eco_dir/changes.txt: [llength $new_cells] cells, [llength $changed_nets] nets"
@@ -372,35 +386,14 @@ for {set chain 0} {$chain < 16} {incr chain} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set position 0
   while {1} {
-    set todo [list $net]
-    set next NULL
-    set out 0
-    while {[llength $todo] > 0} {
-      set current [lindex $todo 0]
-      set todo [lrange $todo 1 end]
-      foreach bterm [$current getBTerms] {
-        if {[$bterm getName] eq "scan_out\[$chain\]"} {
-          set out 1
-        }
-      }
-      foreach iterm [$current getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        set inst [$iterm getInst]
-        if {[[$iterm getMTerm] getName] eq "SI"} {
-          set next $inst
-        } elseif {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-          lappend todo [pin_net $inst Y]
-        }
-      }
-    }
-    if {$out} {
+    lassign [scan_loads $net] found ports
+    if {"scan_out\[$chain\]" in $ports} {
       break
     }
-    if {$next eq "NULL"} {
-      fail "chain $chain ends at position $position without reaching scan_out"
+    if {[llength $found] != 1} {
+      fail "chain $chain has [llength $found] scan inputs after position $position, not one"
     }
+    set next [[lindex $found 0] getInst]
     puts $handle "$chain $position [$next getName]"
     incr position
     set net [pin_net $next QN]

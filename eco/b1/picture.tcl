@@ -2,6 +2,7 @@
 
 source flow/lib/flow.tcl
 source flow/kerf_epc/setup.tcl
+source eco/highlight.tcl
 
 # read the B1 database and its change list
 read_db $build_dir/final/$design.odb
@@ -20,33 +21,12 @@ if {[llength $cells] == 0} {
   fail "no cells in $build_dir/eco/changes.txt"
 }
 
-# draw the outline, macros and pins, with the changed nets and the new cells highlighted
-proc draw_changes {file cells nets} {
-  gui::clear_highlights -1
-  gui::fit
-  gui::set_display_controls "*" visible false
-  gui::set_display_controls "Instances/*" visible true
-  gui::set_display_controls "Instances/StdCells/*" visible false
-  gui::set_display_controls "Instances/Physical/*" visible false
-  gui::set_display_controls "Layers/M4" visible true
-  gui::set_display_controls "Layers/M5" visible true
-  gui::set_display_controls "Shape Types/*" visible true
-  gui::set_display_controls "Misc/Scale bar" visible true
-  foreach name $nets {
-    gui::highlight_net $name 1
-  }
-  foreach name $cells {
-    gui::highlight_inst $name 0
-  }
-  save_image -width 1600 $file
-}
-
 set pictures $build_dir/final/pictures
 file mkdir $pictures
 if {![info exists ::env(QT_QPA_PLATFORM)]} {
   set ::env(QT_QPA_PLATFORM) offscreen
 }
-gui::show [list draw_changes $pictures/changes_full.png $cells $nets] false
+gui::show [list draw_highlights $pictures/changes_full.png $cells $nets] false
 if {![file exists $pictures/changes_full.png]} {
   fail "no picture drawn: $pictures/changes_full.png"
 }
