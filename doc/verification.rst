@@ -105,7 +105,7 @@ The run list stays at 12, because ``signoff`` allows at most 12 runs, and ``test
    * - clears inside a core reset
      - clears of ``CNT_DISCARD`` at edge R+2 and of ``CNT_LOOKUP_ERROR`` at edge E, after which the events just after the reset are all counted (CR-10, CR-12)
    * - events around the clear
-     - one event counted at each edge from W-1 to W+3 for ``CNT_DISCARD`` and ``CNT_LOOKUP_ERROR``, of which those from W+1 on are kept, and half flits taken at each edge from W-1 to W+2 for the unpacker's three counters, whose events are all kept (CR-2, CR-3)
+     - one event counted at each edge from W-1 to W+3 for ``CNT_DISCARD`` and ``CNT_LOOKUP_ERROR``, so at both phases of ``clk_half_en``, of which those from W+1 on are kept, and half flits taken at each edge from W-1 to W+2 for the unpacker's three counters, whose events are all kept (CR-2, CR-3)
    * - seven events a cycle
      - one flit of 7 and 7 orphan data slots or reserved kinds, its halves taken at W-1 and W
    * - each counter alone

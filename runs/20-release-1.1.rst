@@ -21,7 +21,7 @@ A release run makes every check of a whole run and adds the release bars, under 
      - ``signoff run signoff/kerf_epc_b1.toml -D b0_round=1 --release -j 3``
      - SIGNOFF PASS, 30 checks, in 71 minutes
 
-The three ran beside the clean-checkout ``make signoff`` of the same commit, which had eight threads, so they took longer than the 37 to 41 minutes of run 18.
+The three ran side by side, and for their first 37 minutes beside the clean-checkout ``make signoff`` of :doc:`21-clean-signoff-killed`, whose router the machine then stopped for want of memory, so they took longer than the 37 to 41 minutes of run 18.
 From the three logs::
 
    PASS  record       19 of 19 items passed, 0 s

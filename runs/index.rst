@@ -229,5 +229,15 @@ Instances count standard cells without tap cells and macros.
      - 0 (deck and router)
      - 81,064 (A0, B0), 81,178 (B1)
      - 11,170 (A0, B0), 11,182 (B1)
+   * - :doc:`21-clean-signoff-killed`
+     - ``7035de9``, clean checkout
+     - A0 global route, then stopped by the out-of-memory killer in detailed route
+     - not read
+     - not read
+     - not read
+     - 0
+     - not reached
+     - not read
+     - not read
 
 The B0 rounds have a table of their own in :doc:`b0-rounds`.

@@ -91,4 +91,4 @@ Make `build/` a link to a cache folder before long runs, since a run rewrites it
 - No register tells B1 from A0 and B0 (Integration notes, B1), and no revision carries spare cells, so a later fix needs new base layers.
 - In B1 a clear one cycle early is caught by the bench only on `CNT_DISCARD` and `CNT_LOOKUP_ERROR`, and a few review cases are stated but not tested (Verification, Known limits; Design review, CR-6 and CR-7).
 - CI runs `signoff run --early` for A0 and B0 on the placed A0 database, and not for B1, whose placed database is the ECO'd B0 layout that CI does not build.
-- `make signoff` from a clean checkout, which builds and signs off A0, B0 and B1 as one command, has not completed. It was started on commit `7035de9` and takes about 4.5 hours, more than was left for it, so it has no run record yet. A0 passed from a clean checkout and B0 on that clean build (run 17), and B1 passed its whole sign-off on the build of this folder (run 19).
+- `make signoff` from a clean checkout, which builds and signs off A0, B0 and B1 as one command, has not completed. Its try on commit `7035de9` was stopped in the A0 detailed route by the machine's out-of-memory killer, while three release runs ran beside it, and a restart needed more time than was left (run 21). A0 passed from a clean checkout and B0 on that clean build (run 17), and B1 passed its whole sign-off on the build of this folder (run 19).
