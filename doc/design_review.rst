@@ -173,15 +173,15 @@ The B1 bench runs its clear checks in ``test=counters`` of the patched testbench
      - AW offered at one edge and W four cycles later left edge W undefined.
      - medium
      - Registers now states that ``axi_awready`` and ``axi_wready`` rise together only after both valids are high.
-     - the bench always offers AW and W together and checks the accept edge; AW alone is not offered
-     - stated, not tested with AW alone
+     - ``test=counters``: clears with the address 4 ``clk_axi`` cycles before the data and the other way round, accepted one cycle after both valids
+     - passes (run 22)
    * - CR-7
      - A second counter write offered while the first response waits on ``axi_bready``.
        The text gave no rule for when it is accepted.
      - medium
-     - Registers now states that the readies stay low while a response waits.
-     - not tested with ``axi_bready`` held low
-     - stated, not tested
+     - Registers now states that the readies rise only after an edge at which ``axi_bvalid`` was low, so a response taken at an edge keeps them low in the next cycle too.
+     - ``test=counters``: a second clear offered while ``axi_bready`` holds the first response for 4 ``clk_axi`` cycles
+     - passes (run 22)
    * - CR-8
      - A read and a write of one counter at one edge: Registers said old or new in free order, the clear section said old.
      - low
@@ -198,8 +198,8 @@ The B1 bench runs its clear checks in ``test=counters`` of the patched testbench
      - A clear whose clearing edge is edge R of a core reset shows one cycle's events at R and 0 after.
      - low
      - The clear section now says that a clear at R or earlier acts as usual and one at R+1 to E+1 has no visible effect.
-     - ``test=counters``: clears at R+2 and at E leave the events just after the reset counted
-     - passes (run 19); a clear at R or earlier with a read at R+1 is not tested
+     - ``test=counters``: clears at R+2 and at E leave the events just after the reset counted, and clears at R and R-2 are followed by a read at R+1
+     - passes (run 19, and run 22 with the read at R+1)
    * - CR-11
      - With ``test_mode`` at 1, ``clk_axi`` is ``clk``, so the clearing edge is no longer one before the next ``clk_axi`` edge.
      - low

@@ -516,7 +516,8 @@ A read of an RW register that is accepted at the same ``clk_axi`` edge as a writ
 A counter read that is accepted at ``clk_axi`` edge A returns the value that the counter took at the ``clk`` edge one cycle before A.
 
 The slave takes one write and one read at a time, and a write and a read can be accepted at the same edge.
-``axi_awready`` and ``axi_wready`` are high together for one ``clk_axi`` cycle, the cycle after an edge at which ``axi_awvalid`` and ``axi_wvalid`` were both high with no write response waiting, and the write is accepted at the end of that cycle.
+``axi_awready`` and ``axi_wready`` are high together for one ``clk_axi`` cycle, the cycle after an edge at which ``axi_awvalid`` and ``axi_wvalid`` were both high while ``axi_awready`` and ``axi_bvalid`` were both low, and the write is accepted at the end of that cycle.
+A response that is taken at an edge therefore keeps the readies low in the cycle after that edge too.
 ``axi_bvalid`` rises at the edge that accepts the write.
 Reads work in the same way with ``axi_arvalid``, ``axi_arready`` and ``axi_rvalid``.
 

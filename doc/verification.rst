@@ -79,6 +79,9 @@ The figures are from commit ``1250043`` unless the row says otherwise.
    * - the patched testbench on the B0 RTL
      - fails in ``test=counters``, as it must (run 19)
      - a scratch configuration, not kept
+   * - B1 testbench, mutants and coverage with the CR-6, CR-7 and CR-10 checks
+     - 15 of 15 items, 30 of 30 and 19 of 20 mutants, 100% of lines and branches, and a fail on the B0 RTL at the CR-10 read (run 22)
+     - ``signoff run signoff/kerf_epc_b1.toml --only lock,design,bench,mutants,coverage``
    * - the whole sign-off of B1 at 889 ps and its own checks, with the change count
      - SIGNOFF PASS, 29 checks, and every own check passes (run 19)
      - ``make b1-signoff``
@@ -116,6 +119,12 @@ The run list stays at 12, because ``signoff`` allows at most 12 runs, and ``test
      - ``CNT_FORMAT_ERROR`` driven to 65,535, cleared while half flits arrive, read at exactly 71, and counting up again
    * - a write at edge R of an AXI reset
      - the write is accepted at R, clears its counter, and no response follows (CR-5)
+   * - clears up to edge R of a core reset
+     - ``CNT_LOOKUP_ERROR`` cleared at edge R and ``CNT_DISCARD`` at R-2, with one event at each edge from W to R, then a read at R+1 that must return exactly the events from the clearing edge to R, and 0 later in the reset (CR-10)
+   * - address and data apart
+     - ``CNT_LOOKUP_ERROR`` and ``CNT_DISCARD`` cleared by writes whose address comes 4 ``clk_axi`` cycles before the data, and the other way round, with the readies high only at the accepting edge one cycle after both valids, and events and reads around W (CR-6)
+   * - a second write behind a held response
+     - a ``CNT_LOOKUP_ERROR`` clear whose response waits 4 ``clk_axi`` cycles on ``axi_bready``, and a ``CNT_DISCARD`` clear offered meanwhile, which must be accepted two ``clk_axi`` edges after the response is taken and clear nothing before (CR-7)
 
 Surviving mutants
 -----------------
@@ -145,6 +154,8 @@ The formal proof is meant to cover the allocator for every tag, and it is not fi
 An earlier harness left the allocator's ``lookup_bank_next`` input unconnected, so earlier attempts proved nothing about the lookup's bank.
 The harness now registers the lookup request as the lookup port does, and checks grants only out of reset, because a grant in a reset cycle changes no state.
 
-In B1, the unpacker's three counters have no fixed counting edge, so a clear one cycle early is caught only on ``CNT_DISCARD`` and ``CNT_LOOKUP_ERROR``.
+In B1, the unpacker's three counters have no fixed counting edge in the Interface, so a clear one cycle early is caught only on ``CNT_DISCARD`` and ``CNT_LOOKUP_ERROR``.
+A test that first learns their counting edge by reads would check the RTL against itself, not against the Interface, and the bench has none.
 The model gives those three counters a latest counting edge of 12 cycles after the half flit, which is the transit bound of an idle block, so a read in the middle of back-pressured traffic could be misjudged, and no test makes such a read.
-The order of a clear against half flits taken at W-2 to W-12 is not tested, and neither is a clear at edge R of a core reset with a read at R+1.
+The order of a clear against half flits taken at W-2 to W-12 is not tested, because the Interface leaves it free.
+The bench stops after 10 failures, so clear logic that is broken from the start shows only in the first clear checks of ``test=counters``.

@@ -288,11 +288,42 @@
    bit        b_hold;
    bit        r_hold;
    bit [31:0] r_held_data;
-@@ -201,6 +203,11 @@
+@@ -201,6 +203,42 @@
    int        axi_writes;
    int        axi_reads;
  
++  // write address or data held back, and a second write behind the first
++  int        wr_aw_delay;
++  int        wr_w_delay;
++  bit        wr_next_busy;
++  bit        wr_next_offered;
++  bit        wr_next_aw_done;
++  bit        wr_next_w_done;
++  bit        wr_next_applied;
++  bit [11:0] wr_next_address;
++  bit [31:0] wr_next_data;
++  bit [3:0]  wr_next_strobe;
++  int        wr_next_accept_edge;
++  int        bready_edge;
++
++  // write channel at each clk_axi edge while a test watches it
++  typedef struct {
++    int edge_index;
++    bit awvalid;
++    bit wvalid;
++    bit awready;
++    bit wready;
++    bit bvalid;
++  } axi_sample_t;
++
++  bit          axi_logging;
++  axi_sample_t axi_samples[$];
++  int          write_accept_edges[$];
++  int          response_edges[$];
++
 +  // counter clear
++  localparam int SPLIT_CYCLES = 4;
++
 +  string counter_names[5];
 +  int    clear_lead;
 +  int    planned_accept_edge;
@@ -300,7 +331,7 @@
    // figures
    real flit_interval;
    int  transit_worst;
-@@ -274,12 +281,14 @@
+@@ -274,12 +312,30 @@
      wr_address = 0;
      wr_data = 0;
      wr_strobe = 0;
@@ -312,18 +343,55 @@
      rd_address = 0;
      rd_value = 0;
 +    rd_accept_edge = -1;
++    wr_aw_delay = 0;
++    wr_w_delay = 0;
++    wr_next_busy = 0;
++    wr_next_offered = 0;
++    wr_next_aw_done = 0;
++    wr_next_w_done = 0;
++    wr_next_applied = 0;
++    wr_next_address = 0;
++    wr_next_data = 0;
++    wr_next_strobe = 0;
++    wr_next_accept_edge = -1;
++    bready_edge = 0;
++    axi_logging = 0;
++    axi_samples.delete();
++    write_accept_edges.delete();
++    response_edges.delete();
      b_hold = 0;
      r_hold = 0;
      r_held_data = 0;
-@@ -504,6 +513,7 @@
+@@ -504,7 +560,20 @@
  
    function automatic void axi_transfers();
      bit [31:0] want;
 +    bit [31:0] want_high;
      bit [31:0] mask;
++    axi_sample_t entry;
++
++    // log the write channel
++    if (axi_logging) begin
++      entry.edge_index = edge_count;
++      entry.awvalid = axi_awvalid;
++      entry.wvalid = axi_wvalid;
++      entry.awready = seen_axi_awready;
++      entry.wready = seen_axi_wready;
++      entry.bvalid = seen_axi_bvalid;
++      axi_samples.push_back(entry);
++    end
  
      // write response
-@@ -537,8 +547,10 @@
+     if (b_hold && !seen_axi_bvalid) fail("axi_bvalid withdrawn before it was taken");
+@@ -518,6 +587,7 @@
+           wr_busy = 0;
+           wr_done = 1;
+           axi_writes++;
++          if (axi_logging) response_edges.push_back(edge_count);
+         end
+       end else begin
+         b_hold = 1;
+@@ -537,8 +607,10 @@
          end else begin
            rd_value = seen_axi_rdata;
            if (rd_check) begin
@@ -336,11 +404,20 @@
                fail($sformatf("register %03h read %08h, expected %08h (mask %08h)", rd_address, rd_value, want, mask));
            end
            rd_busy = 0;
-@@ -556,12 +568,16 @@
+@@ -554,14 +626,44 @@
+     end
+ 
      // address and write data
-     if (axi_awvalid && seen_axi_awready) wr_aw_done = 1;
-     if (axi_wvalid && seen_axi_wready) wr_w_done = 1;
+-    if (axi_awvalid && seen_axi_awready) wr_aw_done = 1;
+-    if (axi_wvalid && seen_axi_wready) wr_w_done = 1;
 -    if (axi_arvalid && seen_axi_arready) rd_ar_done = 1;
++    if (wr_next_offered) begin
++      if (axi_awvalid && seen_axi_awready) wr_next_aw_done = 1;
++      if (axi_wvalid && seen_axi_wready) wr_next_w_done = 1;
++    end else begin
++      if (axi_awvalid && seen_axi_awready) wr_aw_done = 1;
++      if (axi_wvalid && seen_axi_wready) wr_w_done = 1;
++    end
 +    if (axi_arvalid && seen_axi_arready) begin
 +      rd_ar_done = 1;
 +      rd_accept_edge = edge_count;
@@ -351,10 +428,61 @@
        model.axi_write(wr_address, wr_data, wr_strobe);
        wr_applied = 1;
 +      wr_accept_edge = edge_count;
++      if (axi_logging) write_accept_edges.push_back(edge_count);
++    end
++    if (wr_next_busy && wr_next_aw_done && wr_next_w_done && !wr_next_applied) begin
++      model.axi_write(wr_next_address, wr_next_data, wr_next_strobe);
++      wr_next_applied = 1;
++      wr_next_accept_edge = edge_count;
++      if (axi_logging) write_accept_edges.push_back(edge_count);
++    end
++
++    // the second write becomes the current one once the first has its response
++    if (!wr_busy && wr_next_busy) begin
++      wr_address = wr_next_address;
++      wr_data = wr_next_data;
++      wr_strobe = wr_next_strobe;
++      wr_aw_done = wr_next_aw_done;
++      wr_w_done = wr_next_w_done;
++      wr_applied = wr_next_applied;
++      wr_accept_edge = wr_next_accept_edge;
++      wr_done = 0;
++      wr_busy = 1;
++      wr_next_busy = 0;
      end
    endfunction
  
-@@ -848,10 +864,8 @@
+@@ -743,12 +845,26 @@
+       rd_done = 0;
+       rd_busy = 1;
+     end
+-    axi_awvalid = wr_busy && !wr_aw_done;
++    axi_awvalid = wr_busy && !wr_aw_done && wr_aw_delay == 0;
+     axi_awaddr = axi_awvalid ? wr_address : 12'($urandom());
+-    axi_wvalid = wr_busy && !wr_w_done;
++    axi_wvalid = wr_busy && !wr_w_done && wr_w_delay == 0;
+     axi_wdata = axi_wvalid ? wr_data : $urandom();
+     axi_wstrb = axi_wvalid ? wr_strobe : 4'($urandom());
+-    axi_bready = axi_ready_pct >= 100 || $urandom_range(99, 0) < axi_ready_pct;
++    if (wr_busy && wr_aw_delay > 0) wr_aw_delay--;
++    if (wr_busy && wr_w_delay > 0) wr_w_delay--;
++
++    // offer the second write once the first is accepted
++    wr_next_offered = wr_next_busy && wr_busy && wr_aw_done && wr_w_done;
++    if (wr_next_offered) begin
++      axi_awvalid = !wr_next_aw_done;
++      axi_awaddr = wr_next_address;
++      axi_wvalid = !wr_next_w_done;
++      axi_wdata = wr_next_data;
++      axi_wstrb = wr_next_strobe;
++    end
++
++    // hold axi_bready low before edge bready_edge
++    axi_bready = edge_count + 2 >= bready_edge && (axi_ready_pct >= 100 || $urandom_range(99, 0) < axi_ready_pct);
+     axi_arvalid = rd_busy && !rd_ar_done;
+     axi_araddr = axi_arvalid ? rd_address : 12'($urandom());
+     axi_rready = axi_ready_pct >= 100 || $urandom_range(99, 0) < axi_ready_pct;
+@@ -848,10 +964,8 @@
      step(2);
    endtask
  
@@ -367,7 +495,7 @@
      wr_address = address;
      wr_data = data;
      wr_strobe = strobe;
-@@ -860,6 +874,21 @@
+@@ -860,6 +974,33 @@
      wr_applied = 0;
      wr_done = 0;
      wr_busy = 1;
@@ -381,6 +509,18 @@
 +    rd_busy = 1;
 +  endfunction
 +
++  // queue a second write behind the one in progress
++  function automatic void axi_write_next(bit [11:0] address, bit [31:0] data, bit [3:0] strobe);
++    wr_next_address = address;
++    wr_next_data = data;
++    wr_next_strobe = strobe;
++    wr_next_aw_done = 0;
++    wr_next_w_done = 0;
++    wr_next_applied = 0;
++    wr_next_accept_edge = -1;
++    wr_next_busy = 1;
++  endfunction
++
 +  task automatic axi_write(input bit [11:0] address, input bit [31:0] data, input bit [3:0] strobe = 4'hF);
 +    int waited;
 +    waited = 0;
@@ -389,7 +529,7 @@
      while (!wr_done) begin
        step(1);
        waited++;
-@@ -875,11 +904,7 @@
+@@ -875,11 +1016,7 @@
      int waited;
      waited = 0;
      while (rd_busy) step(1);
@@ -402,7 +542,7 @@
      while (!rd_done) begin
        step(1);
        waited++;
-@@ -1949,6 +1974,7 @@
+@@ -1949,6 +2086,7 @@
      step(20);
      check_all_registers();
      finish_checks();
@@ -410,7 +550,7 @@
    endtask
  
    // register behaviour and the limit check
-@@ -2238,6 +2264,392 @@
+@@ -2238,6 +2376,631 @@
      finish_checks();
    endtask
  
@@ -725,6 +865,242 @@
 +    check_all_registers();
 +  endtask
 +
++  // wait for the AXI masters, then watch three more clk_axi edges
++  task automatic wait_axi_idle(string label);
++    int waited;
++    waited = 0;
++    while (wr_busy || wr_next_busy || rd_busy) begin
++      step(1);
++      waited++;
++      if (waited > 100) begin
++        fail($sformatf("%s: AXI transfers still open after 100 cycles", label));
++        wr_busy = 0;
++        wr_next_busy = 0;
++        rd_busy = 0;
++        return;
++      end
++    end
++    step(6);
++  endtask
++
++  // first logged clk_axi edge after a given edge with both valids high and no write response waiting
++  function automatic int both_valid_edge(int after_edge);
++    foreach (axi_samples[i])
++      if (axi_samples[i].edge_index > after_edge && axi_samples[i].awvalid && axi_samples[i].wvalid && !axi_samples[i].bvalid)
++        return axi_samples[i].edge_index;
++    return -1;
++  endfunction
++
++  // axi_awready and axi_wready high together at the accept edges and low at every other logged edge
++  function automatic void check_write_readies(string label, int accepts[$]);
++    bit expected;
++    foreach (axi_samples[i]) begin
++      expected = 0;
++      foreach (accepts[k]) if (axi_samples[i].edge_index == accepts[k]) expected = 1;
++      if (axi_samples[i].awready != expected || axi_samples[i].wready != expected)
++        fail($sformatf("%s: axi_awready %0d and axi_wready %0d at edge %0d (awvalid %0d, wvalid %0d%s), expected both %0d",
++          label, axi_samples[i].awready, axi_samples[i].wready, axi_samples[i].edge_index, axi_samples[i].awvalid,
++          axi_samples[i].wvalid, string'(axi_samples[i].bvalid ? ", write response waiting" : ""), expected));
++    end
++  endfunction
++
++  function automatic void start_axi_log();
++    axi_samples.delete();
++    write_accept_edges.delete();
++    response_edges.delete();
++    axi_logging = 1;
++  endfunction
++
++  // clears whose clearing edge is edge R of a core reset or two edges before it, read at edge R+1
++  // The clear acts as usual until edge R, so the read at R+1 returns the events counted from the
++  // clearing edge to edge R. The reset clears the counter at R+1, so a later read inside it gives 0.
++  task automatic clear_before_core_reset();
++    int edge_w;
++    int edge_r;
++    int edge_e;
++    int early;
++    int c;
++    bit [31:0] value;
++    for (int k = 0; k < 2; k++) begin
++      c = k == 0 ? 2 : 4;
++      early = 2 * k;
++      raise_counter(c, 3);
++      align_clear(edge_w);
++      edge_r = edge_w + 1 + early;
++      edge_e = edge_r + 24;
++      $display("[%0d] counters: %s cleared at edge %s of a core reset from edge %0d to %0d, read at edge R+1", edge_count,
++        counter_names[c], string'(early == 0 ? "R" : "R-2"), edge_r, edge_e);
++
++      // one event counted at each edge from W to R
++      for (int e = edge_w; e <= edge_r; e++) plan_event(c, e - count_delay(c));
++
++      // drop rst_core_n after edge R-2 and raise it after edge E-2
++      fork
++        begin
++          wait_edge(edge_r - 2);
++          rst_core_n = 0;
++          wait_edge(edge_e - 2);
++          rst_core_n = 1;
++        end
++      join_none
++
++      // clear at edge W and read at edge R+1
++      wait_edge(edge_w - clear_lead);
++      axi_write_start(counter_address(c), $urandom(), $urandom());
++      wait_edge(edge_r + 1 - clear_lead);
++      axi_read_start(counter_address(c), 1);
++      wait_axi_idle("clear before a core reset");
++      if (core.edge_r != edge_r || wr_accept_edge != edge_w || rd_accept_edge != edge_r + 1)
++        fail($sformatf("core reset edge R at %0d, clear and read accepted at %0d and %0d, the test planned %0d, %0d and %0d",
++          core.edge_r, wr_accept_edge, rd_accept_edge, edge_r, edge_w, edge_r + 1));
++      if (c == 4 && last_accept_edge != edge_r - 1)
++        fail($sformatf("last discarded half flit accepted at edge %0d, the test planned edge %0d", last_accept_edge, edge_r - 1));
++      if (rd_value != edge_r - edge_w)
++        fail($sformatf("CR-10: %s read accepted at edge R+1 returned %0d, expected %0d counted from the clearing edge to edge R",
++          counter_names[c], rd_value, edge_r - edge_w));
++
++      // read inside the reset
++      axi_read(counter_address(c), 1, value);
++      if (rd_accept_edge >= edge_e) fail($sformatf("read accepted at edge %0d, after the core reset", rd_accept_edge));
++      if (value != 0) fail($sformatf("CR-10: %s read inside the core reset returned %0d, expected 0", counter_names[c], value));
++      while (core.in_reset || !rst_core_n) step(1);
++      settle();
++    end
++    check_all_registers();
++  endtask
++
++  // clears whose address comes four clk_axi cycles before their data, and the other way round
++  // Both readies rise in the cycle after the first edge with both valids high, so the write is
++  // accepted one clk_axi cycle after that edge. A read at W gives the old count, one at W+2 the new.
++  task automatic clear_split_offer();
++    int edge_w;
++    int edge_both;
++    int read_offset;
++    int alone;
++    int want;
++    int c;
++    int accepts[$];
++    bit [31:0] old_value;
++    for (int order = 0; order < 2; order++) begin
++      for (int k = 0; k < 2; k++) begin
++        c = k == 0 ? 2 : 4;
++        $display("[%0d] counters: %s cleared with %s offered %0d clk_axi cycles before %s", edge_count, counter_names[c],
++          string'(order == 0 ? "axi_awvalid" : "axi_wvalid"), SPLIT_CYCLES, string'(order == 0 ? "axi_wvalid" : "axi_awvalid"));
++        raise_counter(c, 3);
++        axi_read(counter_address(c), 1, old_value);
++        align_clear(edge_w);
++        edge_w += 2 * SPLIT_CYCLES;
++        read_offset = 2 * order;
++        for (int e = -1; e <= 2; e++) plan_event(c, edge_w + e - count_delay(c));
++
++        // offer one channel, the other one later, and read at W or W+2
++        wait_edge(edge_w - clear_lead - 2 * SPLIT_CYCLES);
++        start_axi_log();
++        axi_write_start(counter_address(c), $urandom(), $urandom());
++        if (order == 0) wr_w_delay = SPLIT_CYCLES;
++        else wr_aw_delay = SPLIT_CYCLES;
++        wait_edge(edge_w - clear_lead + read_offset);
++        axi_read_start(counter_address(c), 1);
++        wait_axi_idle("split write");
++        axi_logging = 0;
++
++        // accept edge and readies against the valids
++        alone = 0;
++        foreach (axi_samples[i]) if (axi_samples[i].awvalid != axi_samples[i].wvalid) alone++;
++        edge_both = both_valid_edge(0);
++        if (alone < SPLIT_CYCLES || edge_both != edge_w - 2)
++          fail($sformatf("one valid alone at %0d edges and both first at edge %0d, the test planned %0d and %0d", alone,
++            edge_both, SPLIT_CYCLES, edge_w - 2));
++        if (wr_accept_edge != edge_both + 2)
++          fail($sformatf("CR-6: %s write accepted at edge %0d, expected %0d, one clk_axi cycle after both valids were high",
++            counter_names[c], wr_accept_edge, edge_both + 2));
++        accepts = '{edge_both + 2};
++        check_write_readies("CR-6", accepts);
++
++        // read and count around edge W
++        if (rd_accept_edge != edge_w + read_offset)
++          fail($sformatf("read accepted at edge %0d, the test planned edge %0d", rd_accept_edge, edge_w + read_offset));
++        want = order == 0 ? old_value + 1 : 1;
++        if (rd_value != want)
++          fail($sformatf("CR-6: %s read accepted at edge %s returned %0d, expected %0d", counter_names[c],
++            edge_name(read_offset), rd_value, want));
++        settle();
++        expect_counter("CR-6: events counted at edges W-1 to W+2", c, 2);
++      end
++    end
++  endtask
++
++  // a CNT_DISCARD clear offered while the response of a CNT_LOOKUP_ERROR clear waits on axi_bready
++  // The first response is taken at edge B. A response still waits at edge B, so the first edge with
++  // both valids high and none waiting is B+2, and the second write is accepted at B+4.
++  task automatic clear_behind_response();
++    int edge_w;
++    int edge_b;
++    int edge_second;
++    int edge_both;
++    int offered;
++    int accepts[$];
++    int discard_edges[$];
++    bit [31:0] old_discard;
++    $display("[%0d] counters: CNT_DISCARD cleared by a write offered while a CNT_LOOKUP_ERROR clear waits on axi_bready",
++      edge_count);
++    raise_counter(2, 3);
++    raise_counter(4, 3);
++    axi_read(counter_address(4), 1, old_discard);
++    align_clear(edge_w);
++    edge_b = edge_w + 8;
++    edge_second = edge_b + 4;
++
++    // lookup errors around both clears, discards while the second write waits and around its clear
++    for (int e = -1; e <= 2; e++) plan_event(2, edge_w + e - count_delay(2));
++    for (int e = 0; e <= 1; e++) plan_event(2, edge_second + e - count_delay(2));
++    discard_edges = '{edge_w + 1, edge_w + 5, edge_second - 1, edge_second, edge_second + 1};
++    foreach (discard_edges[i]) plan_event(4, discard_edges[i] - count_delay(4));
++
++    // both writes at once, axi_bready low until edge B, and a read at the second write's edge
++    bready_edge = edge_b;
++    wait_edge(edge_w - clear_lead);
++    start_axi_log();
++    axi_write_start(counter_address(2), $urandom(), $urandom());
++    axi_write_next(counter_address(4), $urandom(), $urandom());
++    wait_edge(edge_second - clear_lead);
++    axi_read_start(counter_address(4), 1);
++    wait_axi_idle("write behind a held response");
++    axi_logging = 0;
++    bready_edge = 0;
++
++    // accept edges and readies against the valids and the response
++    offered = 0;
++    foreach (axi_samples[i])
++      if (axi_samples[i].edge_index > edge_w && axi_samples[i].awvalid && axi_samples[i].wvalid && axi_samples[i].bvalid) offered++;
++    if (write_accept_edges.size() != 2 || response_edges.size() != 2) begin
++      fail($sformatf("CR-7: %0d writes accepted and %0d responses taken, expected 2 and 2", write_accept_edges.size(),
++        response_edges.size()));
++    end else begin
++      if (write_accept_edges[0] != edge_w || response_edges[0] != edge_b || offered < 4)
++        fail($sformatf("first write accepted at edge %0d, response taken at %0d, second offered at %0d edges, the test planned %0d, %0d and 4",
++          write_accept_edges[0], response_edges[0], offered, edge_w, edge_b));
++      edge_both = both_valid_edge(write_accept_edges[0]);
++      if (write_accept_edges[1] != edge_both + 2)
++        fail($sformatf("CR-7: second write accepted at edge %0d, expected %0d, after the response taken at edge %0d",
++          write_accept_edges[1], edge_both + 2, response_edges[0]));
++      if (edge_both + 2 != edge_second)
++        fail($sformatf("second write due at edge %0d, the test planned edge %0d", edge_both + 2, edge_second));
++    end
++    accepts = '{edge_w, edge_second};
++    check_write_readies("CR-7", accepts);
++
++    // read at the second write's edge, then both counters
++    if (rd_accept_edge != edge_second)
++      fail($sformatf("read accepted at edge %0d, the test planned edge %0d", rd_accept_edge, edge_second));
++    if (rd_value != old_discard + 3)
++      fail($sformatf("CR-7: CNT_DISCARD read accepted at the second write's edge returned %0d, expected %0d", rd_value,
++        old_discard + 3));
++    settle();
++    expect_counter("CR-7: cleared by the first write", 2, 4);
++    expect_counter("CR-7: cleared by the second write", 4, 1);
++  endtask
++
 +  // counter write accepted at edge R of an AXI reset: it clears its counter and gets no response
 +  task automatic clear_at_axi_reset();
 +    int edge_w;
@@ -778,6 +1154,7 @@
 +    end
 +    settle();
 +    clear_in_core_reset();
++    clear_before_core_reset();
 +
 +    // start again and spend every credit, so that later requests are dropped
 +    enable_core(4, 4);
@@ -796,6 +1173,8 @@
 +    clear_one_counter();
 +    read_around_clear();
 +    clear_saturated();
++    clear_split_offer();
++    clear_behind_response();
 +    clear_at_axi_reset();
 +    finish_checks();
 +  endtask

@@ -89,6 +89,6 @@ Make `build/` a link to a cache folder before long runs, since a run rewrites it
 - `make formal` fails: the tag allocator proof is undecided after 3,000 s of abc pdr (signoff/pending).
 - The instance count is 69% above the plan's 48,000 at the smallest accepted `TAGS`; see Specification, Tag pool size.
 - No register tells B1 from A0 and B0 (Integration notes, B1), and no revision carries spare cells, so a later fix needs new base layers.
-- In B1 a clear one cycle early is caught by the bench only on `CNT_DISCARD` and `CNT_LOOKUP_ERROR`, and a few review cases are stated but not tested (Verification, Known limits; Design review, CR-6 and CR-7).
+- In B1 a clear one cycle early is caught by the bench only on `CNT_DISCARD` and `CNT_LOOKUP_ERROR`, because the Interface leaves the counting edge of the unpacker's three counters free (Verification, Known limits).
 - CI runs `signoff run --early` for A0 and B0 on the placed A0 database, and not for B1, whose placed database is the ECO'd B0 layout that CI does not build.
 - `make signoff` from a clean checkout, which builds and signs off A0, B0 and B1 as one command, has not completed. Its try on commit `7035de9` was stopped in the A0 detailed route by the machine's out-of-memory killer, while three release runs ran beside it, and a restart needed more time than was left (run 21). A0 passed from a clean checkout and B0 on that clean build (run 17), and B1 passed its whole sign-off on the build of this folder (run 19).
