@@ -239,5 +239,15 @@ Instances count standard cells without tap cells and macros.
      - not reached
      - not read
      - not read
+   * - :doc:`22-b1-bench-review-cases`
+     - ``bd7aa22``, B1 testbench only
+     - B1 testbench, mutants and coverage with the CR-6, CR-7 and CR-10 checks: pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 The B0 rounds have a table of their own in :doc:`b0-rounds`.
