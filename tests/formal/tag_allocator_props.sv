@@ -3,7 +3,8 @@
 module tag_allocator_props
   import kerf_epc_pkg::*;
 #(
-  parameter int TAGS = 1024
+  parameter int TAGS = 1024,
+  parameter bit INVARIANTS = 1'b1
 ) (
   input logic             clk,
   input logic             rst_n,
@@ -234,9 +235,10 @@ module tag_allocator_props
 
   // The invariants below tie the allocator's state to the reference, so that induction can start
   // from any state that meets them. Each bank count is split into group counts to keep every
-  // population count at sixteen bits.
+  // population count at sixteen bits. A seeded-fault run turns them off, because the bank
+  // invariant would otherwise fail first and hide which functional check caught the fault.
   always_comb begin
-    if (started) begin
+    if (started && INVARIANTS) begin
       assert ((busy & ~TAG_EXISTS) == '0);
       assert ((due & ~busy) == '0);
       assert (dut.tag_free == (~busy & TAG_EXISTS));
