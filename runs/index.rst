@@ -249,5 +249,15 @@ Instances count standard cells without tap cells and macros.
      - n/a
      - n/a
      - n/a
+   * - :doc:`23-clean-signoff-three-revisions`
+     - ``9cb189e``, clean checkout
+     - ``make signoff``, A0 to GDS, B0 round 1 and B1: SIGNOFF PASS for all three, with every own check
+     - +4.6 (A0), +6.4 (B0), +6.3 (B1)
+     - 0
+     - +5.8 (FF, every mode)
+     - 0
+     - 0 (deck and router)
+     - 81,064 (A0, B0), 81,178 (B1)
+     - 11,170 (A0, B0), 11,182 (B1)
 
 The B0 rounds have a table of their own in :doc:`b0-rounds`.

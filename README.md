@@ -11,6 +11,7 @@ Revision B1 adds to B0 a clear of the error counters by an AXI write, as a funct
 A0: `make signoff` gave SIGNOFF PASS (28 checks) and every own check passed on the final layout of run 14 (run 15). The same command in a clean checkout of commit `c975191` rebuilt every stage in 3 h 12 min, gave the same layout and the same figures, and passed again (run 17).
 B0: one timing ECO round on a copy of that database swapped 1,017 cells to SLVT, and its whole sign-off gave SIGNOFF PASS (29 checks, equivalence to the frozen RTL and the frozen outline and pins among them) with every own check passing (run 16).
 B1: a functional ECO on a copy of the B0 database adds a clear of the error counters by an AXI write (114 cells, nothing moved), and its whole sign-off gave SIGNOFF PASS (29 checks, equivalence to the patched RTL and the frozen outline, pins, placement and clock tree among them) with every own check passing (run 19).
+All three: `make signoff` in a clean checkout of commit `9cb189e` built A0, B0 and B1 from synthesis in 4 h 40 min, gave SIGNOFF PASS for each with every own check passing, and repeated the layouts and figures of runs 15, 16 and 19 (run 23).
 The layout figures of A0 come from the netlist of commit `afc126b` and the scripts of commit `1089a32`, those of B0 from the ECO scripts and configuration of commit `bb5996c`, and those of B1 from commit `7035de9`. The function figures come from the testbench at the commit of this README, with eco/b1/bench.patch for B1.
 
 | Target | Specification | A0 | B0 | B1 | Run |
@@ -91,4 +92,3 @@ Make `build/` a link to a cache folder before long runs, since a run rewrites it
 - No register tells B1 from A0 and B0 (Integration notes, B1), and no revision carries spare cells, so a later fix needs new base layers.
 - In B1 a clear one cycle early is caught by the bench only on `CNT_DISCARD` and `CNT_LOOKUP_ERROR`, because the Interface leaves the counting edge of the unpacker's three counters free (Verification, Known limits).
 - CI runs `signoff run --early` for A0 and B0 on the placed A0 database, and not for B1, whose placed database is the ECO'd B0 layout that CI does not build.
-- `make signoff` from a clean checkout, which builds and signs off A0, B0 and B1 as one command, has not completed. Its try on commit `7035de9` was stopped in the A0 detailed route by the machine's out-of-memory killer, while three release runs ran beside it, and a restart needed more time than was left (run 21). A0 passed from a clean checkout and B0 on that clean build (run 17), and B1 passed its whole sign-off on the build of this folder (run 19).
