@@ -64,7 +64,7 @@ The flow uses Yosys (with `read_slang`), OpenROAD and OpenSTA, Verilator, Icarus
 | `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF for each corner and the constraints of each mode, for A0, B0 and B1 in build/handoff/a0, b0 and b1 |
 | `make ci` | what CI runs: `signoff` lock, design, bench, mutants and coverage for A0 and, on the patched tree, for B1, the flow through global placement, `signoff run --early` of A0 and of B0 on the placed database, and the floorplan check with its bad-input case |
 
-CI runs `.ci/run`, which calls `make ci`. From a fresh clone with an empty home folder it passed all 7 steps in 19 min 32 s with 8 threads (commit `eef7e18`), of which the B1 bench, mutants and coverage took 10 min 2 s.
+CI runs `.ci/run`, which calls `make ci`. From a fresh clone with an empty home folder it passed all 7 steps in 19 min 32 s with 8 threads (commit `eef7e18`), of which the B1 bench, mutants and coverage took 10 min 2 s. With the B1 review cases of run 22 it passed all 7 in 22 min 57 s (commit `f2e9d83`), of which the B1 steps took 12 min 30 s, while a formal run used 4 other cores.
 The utilization and the other floorplan targets are held by `scripts/check_floorplan.tcl` in CI, and the command's own figures cover IR drop, so the project has no separate script for them.
 Make `build/` a link to a cache folder before long runs, since a run rewrites its stage folder.
 
