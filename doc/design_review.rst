@@ -24,7 +24,7 @@ The status is that of the 1.0 release runs at commit ``556ad4a`` (run 18), in wh
        Tags are granted in message order as a prefix of the cycle's requests, eligible banks are chosen in rotation, and the promise of a tag at once was dropped.
      - ``test=pool_limit``, with the pool at its limit and lookups in one bank.
        The formal proof ``tests/formal/tag_allocator.sby`` (``make formal``) states that every granted tag was free and that two grants use two banks other than the lookup's.
-     - bench passes; the formal proof is undecided (abc pdr times out after 3,000 s at ``TAGS`` = 768)
+     - bench passes; the formal proof passes at ``TAGS`` = 768 and lacks four bank-count checks at 1,024 (run 24)
    * - DR-2
      - A read is answered by its data and its GO under one host tag.
        The first answer freed the tag, a new request took it, and the second answer returned the new owner and freed a live tag with a surplus credit.
@@ -91,7 +91,7 @@ The status is that of the 1.0 release runs at commit ``556ad4a`` (run 18), in wh
      - Bank = tag[1:0] and index = tag[9:2].
        A limit sum above ``TAGS`` sets ``LIMIT_ERROR`` and grants no credits.
      - ``test=config`` for the limit sum, and ``tests/formal/tag_allocator.sby`` at ``TAGS`` = 768 and 1,024 (``make formal``) for the banks
-     - bench passes; the formal proof is undecided (abc pdr times out after 3,000 s at ``TAGS`` = 768)
+     - bench passes; the formal proof passes at ``TAGS`` = 768 and lacks four bank-count checks at 1,024 (run 24)
    * - DR-10
      - Two data headers per fabric header slot and one HBR header slot formed per cycle give 14/4.5 = 3.1 lines per host flit, not the 3.3 that the plan stated.
      - medium

@@ -89,7 +89,7 @@ The figures are from commit ``1250043`` unless the row says otherwise.
      - both pass, and each of 19 seeded faults is caught
      - ``make model``
    * - formal proof of the tag allocator
-     - undecided: abc pdr times out after 3,000 s at ``TAGS`` = 768, and smtbmc induction with Z3 after 1,800 s; ``lookup_fault`` is caught at the lookup-bank assertion
+     - split into one task for each of 92 checks: all proved at ``TAGS`` = 768 and 88 at 1,024, where the four bank counts are undecided after 1,800 s each; both covers reached and ``lookup_fault`` caught at the lookup-bank assertion (run 24)
      - ``make formal``
 
 B1 bench
@@ -150,7 +150,7 @@ Known limits
 
 The tag sweeps reach a fault that shows on a lookup of a free tag or on the first lookup of a busy one.
 A fault that needs a second answer due on one particular tag is reached only at random.
-The formal proof is meant to cover the allocator for every tag, and it is not finished.
+The formal proof covers the allocator for every tag at ``TAGS`` = 768, the size that is built, and at 1,024 it lacks the four bank-count checks, so ``make formal`` fails.
 An earlier harness left the allocator's ``lookup_bank_next`` input unconnected, so earlier attempts proved nothing about the lookup's bank.
 The harness now registers the lookup request as the lookup port does, and checks grants only out of reset, because a grant in a reset cycle changes no state.
 

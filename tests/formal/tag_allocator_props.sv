@@ -4,7 +4,8 @@ module tag_allocator_props
   import kerf_epc_pkg::*;
 #(
   parameter int TAGS = 1024,
-  parameter bit INVARIANTS = 1'b1
+  parameter bit INVARIANTS = 1'b1,
+  parameter int CHECK = -1
 ) (
   input logic             clk,
   input logic             rst_n,
@@ -151,46 +152,6 @@ module tag_allocator_props
     end
   end
 
-  // check grants out of reset
-  // A grant in a reset cycle changes no state, since the allocator and the reference both take
-  // the reset at that edge.
-  always_comb begin
-    if (started && rst_n) begin
-      assert (!alloc_grant[1] || alloc_grant[0]);
-      assert ((alloc_grant & ~alloc_valid) == '0);
-      for (int lane = 0; lane < 2; lane++) begin
-        if (alloc_grant[lane]) begin
-          assert (alloc_host_tag[lane] < 10'(TAGS));
-          assert (!selected(busy, alloc_host_tag[lane]));
-          assert (!lookup_valid || alloc_host_tag[lane][1:0] != lookup_tag[1:0]);
-        end
-      end
-      if (alloc_grant[1]) begin
-        assert (alloc_host_tag[0][1:0] != alloc_host_tag[1][1:0]);
-      end
-    end
-  end
-
-  // check that a request waits only while fewer banks are open
-  always_comb begin
-    if (started && rst_n) begin
-      if (alloc_valid[0] && bank_open != '0) begin
-        assert (alloc_grant[0]);
-      end
-      if (alloc_valid[1] && $countones(bank_open) >= 2) begin
-        assert (alloc_grant[1]);
-      end
-    end
-  end
-
-  // check lookups
-  always_comb begin
-    if (started) begin
-      assert (lookup_hit == (lookup_valid && lookup_tag < 10'(TAGS) && selected(busy, lookup_tag)));
-      assert (lookup_frees == (lookup_hit && !selected(due, lookup_tag)));
-    end
-  end
-
   // free tags of every group of sixteen entries
   localparam int GROUPS = 16;
   localparam int GROUP_ENTRIES = 16;
@@ -233,26 +194,252 @@ module tag_allocator_props
     end
   endfunction
 
+  // index of every check
+  localparam int GRANT_ORDERED = 0;
+  localparam int GRANT_REQUESTED = 1;
+  localparam int GRANT_IN_RANGE = 2;
+  localparam int GRANT_NOT_BUSY = 4;
+  localparam int GRANT_AVOIDS_LOOKUP = 6;
+  localparam int GRANT_BANKS_DIFFER = 8;
+  localparam int GRANT_WHEN_OPEN = 9;
+  localparam int LOOKUP_HIT_MATCHES = 11;
+  localparam int LOOKUP_FREES_MATCHES = 12;
+  localparam int BUSY_EXISTS = 13;
+  localparam int DUE_BUSY = 14;
+  localparam int TAG_FREE_MATCHES = 15;
+  localparam int ANSWER_DUE_MATCHES = 16;
+  localparam int GROUP_FREE_MATCHES = 17;
+  localparam int BANK_COUNT_MATCHES = 81;
+  localparam int BANK_HAS_FREE_MATCHES = 85;
+  localparam int ELIGIBLE_MATCHES = 89;
+  localparam int ANY_ELIGIBLE_MATCHES = 90;
+  localparam int TWO_ELIGIBLE_MATCHES = 91;
+  localparam int CHECKS = 92;
+
+  // assert every check, or the one check of a proof task
+  if (CHECK < -1 || CHECK >= CHECKS) begin : g_check_range
+    $error("check %0d is not one of the %0d checks", CHECK, CHECKS);
+  end
+
+  function automatic logic asserted(input int check);
+    asserted = CHECK == -1 || CHECK == check;
+  endfunction
+
+  // check grants out of reset
+  // A grant in a reset cycle changes no state, since the allocator and the reference both take
+  // the reset at that edge.
+  logic grant_ordered;
+  logic grant_requested;
+  logic [1:0] grant_in_range;
+  logic [1:0] grant_not_busy;
+  logic [1:0] grant_avoids_lookup;
+  logic grant_banks_differ;
+
+  always_comb begin
+    grant_ordered = 1'b1;
+    grant_requested = 1'b1;
+    grant_in_range = '1;
+    grant_not_busy = '1;
+    grant_avoids_lookup = '1;
+    grant_banks_differ = 1'b1;
+    if (started && rst_n) begin
+      grant_ordered = !alloc_grant[1] || alloc_grant[0];
+      grant_requested = (alloc_grant & ~alloc_valid) == '0;
+      for (int lane = 0; lane < 2; lane++) begin
+        if (alloc_grant[lane]) begin
+          grant_in_range[lane] = 11'(alloc_host_tag[lane]) < 11'(TAGS);
+          grant_not_busy[lane] = !selected(busy, alloc_host_tag[lane]);
+          grant_avoids_lookup[lane] = !lookup_valid || alloc_host_tag[lane][1:0] != lookup_tag[1:0];
+        end
+      end
+      if (alloc_grant[1]) begin
+        grant_banks_differ = alloc_host_tag[0][1:0] != alloc_host_tag[1][1:0];
+      end
+    end
+  end
+
+  // check that a request waits only while fewer banks are open
+  logic [1:0] grant_when_open;
+
+  always_comb begin
+    grant_when_open = '1;
+    if (started && rst_n) begin
+      if (alloc_valid[0] && bank_open != '0) begin
+        grant_when_open[0] = alloc_grant[0];
+      end
+      if (alloc_valid[1] && $countones(bank_open) >= 2) begin
+        grant_when_open[1] = alloc_grant[1];
+      end
+    end
+  end
+
+  // check lookups
+  logic lookup_hit_matches;
+  logic lookup_frees_matches;
+
+  always_comb begin
+    lookup_hit_matches = 1'b1;
+    lookup_frees_matches = 1'b1;
+    if (started) begin
+      lookup_hit_matches = lookup_hit == (lookup_valid && 11'(lookup_tag) < 11'(TAGS) && selected(busy, lookup_tag));
+      lookup_frees_matches = lookup_frees == (lookup_hit && !selected(due, lookup_tag));
+    end
+  end
+
   // The invariants below tie the allocator's state to the reference, so that induction can start
   // from any state that meets them. Each bank count is split into group counts to keep every
   // population count at sixteen bits. A seeded-fault run turns them off, because the bank
   // invariant would otherwise fail first and hide which functional check caught the fault.
+  logic busy_exists;
+  logic due_busy;
+  logic tag_free_matches;
+  logic answer_due_matches;
+  logic [BANKS-1:0][GROUPS-1:0] group_free_matches;
+  logic [BANKS-1:0] bank_count_matches;
+  logic [BANKS-1:0] bank_has_free_matches;
+  logic eligible_matches;
+  logic any_eligible_matches;
+  logic two_eligible_matches;
+
   always_comb begin
+    busy_exists = 1'b1;
+    due_busy = 1'b1;
+    tag_free_matches = 1'b1;
+    answer_due_matches = 1'b1;
+    group_free_matches = '1;
+    bank_count_matches = '1;
+    bank_has_free_matches = '1;
+    eligible_matches = 1'b1;
+    any_eligible_matches = 1'b1;
+    two_eligible_matches = 1'b1;
     if (started && INVARIANTS) begin
-      assert ((busy & ~TAG_EXISTS) == '0);
-      assert ((due & ~busy) == '0);
-      assert (dut.tag_free == (~busy & TAG_EXISTS));
-      assert (dut.answer_due == due);
+      busy_exists = (busy & ~TAG_EXISTS) == '0;
+      due_busy = (due & ~busy) == '0;
+      tag_free_matches = dut.tag_free == (~busy & TAG_EXISTS);
+      answer_due_matches = dut.answer_due == due;
       for (int bank = 0; bank < BANKS; bank++) begin
         for (int group = 0; group < GROUPS; group++) begin
-          assert (group_free[bank][group] == group_popcount(dut.tag_free, bank, group));
+          group_free_matches[bank][group] = group_free[bank][group] == group_popcount(dut.tag_free, bank, group);
         end
-        assert (dut.bank_free_count[bank] == bank_sum(group_free[bank]));
-        assert (dut.bank_has_free[bank] == (dut.bank_free_count[bank] != '0));
+        bank_count_matches[bank] = dut.bank_free_count[bank] == bank_sum(group_free[bank]);
+        bank_has_free_matches[bank] = dut.bank_has_free[bank] == (dut.bank_free_count[bank] != '0);
       end
-      assert (dut.bank_eligible == (dut.bank_has_free & ~lookup_bank));
-      assert (dut.any_eligible == (dut.bank_eligible != '0));
-      assert (dut.two_eligible == ($countones(dut.bank_eligible) >= 2));
+      eligible_matches = dut.bank_eligible == (dut.bank_has_free & ~lookup_bank);
+      any_eligible_matches = dut.any_eligible == (dut.bank_eligible != '0);
+      two_eligible_matches = dut.two_eligible == ($countones(dut.bank_eligible) >= 2);
+    end
+  end
+
+  // record whether every check held in every earlier cycle
+  logic all_checks_hold;
+  logic history_ok = 1'b1;
+
+  assign all_checks_hold = grant_ordered && grant_requested && &grant_in_range && &grant_not_busy
+                           && &grant_avoids_lookup && grant_banks_differ && &grant_when_open
+                           && lookup_hit_matches && lookup_frees_matches && busy_exists && due_busy
+                           && tag_free_matches && answer_due_matches && &group_free_matches
+                           && &bank_count_matches && &bank_has_free_matches && eligible_matches
+                           && any_eligible_matches && two_eligible_matches;
+
+  always_ff @(posedge clk) begin
+    history_ok <= history_ok && all_checks_hold;
+  end
+
+  // Each proof task asserts one check and assumes that every check held in all earlier cycles.
+  // When every task passes from reset, no check can be the first to fail, so all of them hold.
+  always_comb begin
+    assume (history_ok);
+  end
+
+  // assert the checks of this task
+  if (asserted(GRANT_ORDERED)) begin : g_grant_ordered
+    always_comb assert (grant_ordered);
+  end
+
+  if (asserted(GRANT_REQUESTED)) begin : g_grant_requested
+    always_comb assert (grant_requested);
+  end
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+    if (asserted(GRANT_IN_RANGE + lane)) begin : g_in_range
+      always_comb assert (grant_in_range[lane]);
+    end
+
+    if (asserted(GRANT_NOT_BUSY + lane)) begin : g_not_busy
+      always_comb assert (grant_not_busy[lane]);
+    end
+
+    if (asserted(GRANT_AVOIDS_LOOKUP + lane)) begin : g_avoids_lookup
+      always_comb assert (grant_avoids_lookup[lane]);
+    end
+
+    if (asserted(GRANT_WHEN_OPEN + lane)) begin : g_when_open
+      always_comb assert (grant_when_open[lane]);
+    end
+  end
+
+  if (asserted(GRANT_BANKS_DIFFER)) begin : g_grant_banks_differ
+    always_comb assert (grant_banks_differ);
+  end
+
+  if (asserted(LOOKUP_HIT_MATCHES)) begin : g_lookup_hit_matches
+    always_comb assert (lookup_hit_matches);
+  end
+
+  if (asserted(LOOKUP_FREES_MATCHES)) begin : g_lookup_frees_matches
+    always_comb assert (lookup_frees_matches);
+  end
+
+  if (INVARIANTS) begin : g_invariants
+    if (asserted(BUSY_EXISTS)) begin : g_busy_exists
+      always_comb assert (busy_exists);
+    end
+
+    if (asserted(DUE_BUSY)) begin : g_due_busy
+      always_comb assert (due_busy);
+    end
+
+    if (asserted(TAG_FREE_MATCHES)) begin : g_tag_free_matches
+      always_comb assert (tag_free_matches);
+    end
+
+    if (asserted(ANSWER_DUE_MATCHES)) begin : g_answer_due_matches
+      always_comb assert (answer_due_matches);
+    end
+
+    for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+      for (genvar group = 0; group < GROUPS; group++) begin : g_group
+        if (asserted(GROUP_FREE_MATCHES + bank * GROUPS + group)) begin : g_free_matches
+          always_comb assert (group_free_matches[bank][group]);
+        end
+      end
+
+      if (asserted(BANK_COUNT_MATCHES + bank)) begin : g_count_matches
+        always_comb assert (bank_count_matches[bank]);
+      end
+
+      if (asserted(BANK_HAS_FREE_MATCHES + bank)) begin : g_has_free_matches
+        always_comb assert (bank_has_free_matches[bank]);
+      end
+    end
+
+    if (asserted(ELIGIBLE_MATCHES)) begin : g_eligible_matches
+      always_comb assert (eligible_matches);
+    end
+
+    if (asserted(ANY_ELIGIBLE_MATCHES)) begin : g_any_eligible_matches
+      always_comb assert (any_eligible_matches);
+    end
+
+    if (asserted(TWO_ELIGIBLE_MATCHES)) begin : g_two_eligible_matches
+      always_comb assert (two_eligible_matches);
+    end
+  end
+
+  // reach a grant on both lanes after earlier grants under the proof's assumption
+  always_comb begin
+    if (started && rst_n) begin
+      cover (history_ok && alloc_grant == 2'b11 && tags_busy >= 11'd2);
     end
   end
 

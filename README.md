@@ -43,7 +43,7 @@ The layout figures of A0 come from the netlist of commit `afc126b` and the scrip
 
 The sign-off is the installed `signoff` command, which the project needs and does not contain.
 The flow uses Yosys (with `read_slang`), OpenROAD and OpenSTA, Verilator, Icarus Verilog and KLayout, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
-`make model` needs rumur (Debian package `rumur`), and `make formal` needs SymbiYosys with ABC and Z3.
+`make model` needs rumur (Debian package `rumur`), and `make formal` needs SymbiYosys with Yices and Z3.
 
 ## Use
 
@@ -52,7 +52,7 @@ The flow uses Yosys (with `read_slang`), OpenROAD and OpenSTA, Verilator, Icarus
 | `make bench` | lock, design and testbench checks by `signoff` |
 | `make mutants` | the same with mutants |
 | `make model` | the Murphi models of the tag protocol (outside CI) |
-| `make formal` | the formal proof of the tag allocator (outside CI, not passing yet) |
+| `make formal` | the formal proof of the tag allocator at `TAGS` of 768 and 1,024, one task a check (outside CI, not passing yet at 1,024) |
 | `make synth`, `make synth-timing` | synthesis, and timing of the netlist without wires |
 | `make floorplan`, `make place` | floorplan, placement, scan, global route, timing at 926 ps and 889 ps |
 | `make cts`, `make route`, `make repair`, `make vt-swap`, `make final` | clock tree, routing, repair in ECO rounds on extracted wires, threshold swaps, and the final views |
@@ -87,7 +87,7 @@ Make `build/` a link to a cache folder before long runs, since a run rewrites it
 ## Open
 
 - The clock-pin slew at TT (59.9 ps against 60 ps) and the port-register offset at SS (28.5 ps against 30 ps) have little margin in every revision, because B0 and B1 keep the A0 tree.
-- `make formal` fails: the tag allocator proof is undecided after 3,000 s of abc pdr (signoff/pending).
+- `make formal` fails: the tag allocator proof, split into one task a check, passes at `TAGS` = 768, the built size, but four bank-count checks at 1,024 are undecided after 1,800 s each (run 24, signoff/pending).
 - The instance count is 69% above the plan's 48,000 at the smallest accepted `TAGS`; see Specification, Tag pool size.
 - No register tells B1 from A0 and B0 (Integration notes, B1), and no revision carries spare cells, so a later fix needs new base layers.
 - In B1 a clear one cycle early is caught by the bench only on `CNT_DISCARD` and `CNT_LOOKUP_ERROR`, because the Interface leaves the counting edge of the unpacker's three counters free (Verification, Known limits).
