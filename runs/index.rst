@@ -260,7 +260,7 @@ Instances count standard cells without tap cells and macros.
      - 81,064 (A0, B0), 81,178 (B1)
      - 11,170 (A0, B0), 11,182 (B1)
    * - :doc:`24-formal-split`
-     - formal proof only
+     - ``1330745``, formal proof only
      - ``make formal``, split by check: all checks proved at ``TAGS`` = 768, four bank counts undecided at 1,024
      - n/a
      - n/a
