@@ -20,7 +20,11 @@ proc eco_start_db {round} {
   return $::b0_dir/round[expr {$round - 1}]/final/$::design.odb
 }
 
+# Round 1 takes them from B0_START_PARASITICS where make gives a sign-off run of their own.
 proc eco_start_parasitics {round} {
+  if {$round == 1 && [info exists ::env(B0_START_PARASITICS)]} {
+    return $::env(B0_START_PARASITICS)
+  }
   if {$round == 1} {
     return build/signoff/$::design/parasitics
   }

@@ -16,7 +16,7 @@ ROUND_START = $(if $(filter 1,$(ROUND)),$(FINAL_DB),$(B0_DIR)/round$(shell echo 
 ROUND_SIGNOFF = $(BUILD)/signoff/$(DESIGN)_b0_round$(ROUND)
 ROUND_CHECKS = $(BUILD)/own-checks-b0-round$(ROUND)
 ROUND_OPENROAD = PNR_DIR=$(ROUND_DIR) PNR_THREADS=$(PNR_THREADS) A0_PNR_DIR=$(PNR_DIR) B0_DIR=$(B0_DIR) $(B0_ENV) \
-  QT_QPA_PLATFORM=offscreen openroad -no_init -exit
+  $(if $(B0_START_PARASITICS),B0_START_PARASITICS=$(B0_START_PARASITICS),) QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
 .PHONY: b0 b0-round b0-signoff b0-own-checks b0-count-self-test
 

@@ -57,13 +57,15 @@ B1_SIGNOFF := $(BUILD)/signoff/$(DESIGN)_b1
 B1_CHECKS := $(BUILD)/own-checks-b1
 B1_FINAL_DB := $(B1_DIR)/final/$(DESIGN).odb
 
-.PHONY: b1 b1-signoff b1-own-checks b1-count-self-test
+.PHONY: b1 b1-build b1-signoff b1-own-checks b1-count-self-test
 
 # B1 from a built B0: patched tree, its synthesis, the ECO, and its sign-off
-b1: $(B0_FINAL_DB)
+b1: b1-build
+	$(MAKE) --no-print-directory b1-signoff RECORD=$(RECORD)
+
+b1-build: $(B0_FINAL_DB)
 	$(MAKE) --no-print-directory b1-synth
 	$(MAKE) --no-print-directory b1-eco
-	$(MAKE) --no-print-directory b1-signoff RECORD=$(RECORD)
 
 # the whole sign-off of B1, its own checks and its change count
 b1-signoff:

@@ -8,7 +8,7 @@ C0_PERIOD_PS := 833
 C0_ENV := SDC_FILES=$(B0_SDC) CLK_PERIOD_PS=$(C0_PERIOD_PS)
 C0_FINAL_DB := $(C0_DIR)/round$(C0_LAST)/final/$(DESIGN).odb
 C0_OPENROAD = C0_DIR=$(C0_DIR) B1_FINAL_DB=$(B1_FINAL_DB) PNR_THREADS=$(PNR_THREADS) \
-  QT_QPA_PLATFORM=offscreen openroad -no_init -exit
+  $(if $(C0_START_PARASITICS),C0_START_PARASITICS=$(C0_START_PARASITICS),) QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
 # the folders of one round, given as C0_ROUND=N
 C0_ROUND ?= $(C0_LAST)
@@ -17,24 +17,30 @@ C0_ROUND_START = $(if $(filter 1,$(C0_ROUND)),$(B1_FINAL_DB),$(C0_DIR)/round$(sh
 C0_ROUND_SIGNOFF = $(BUILD)/signoff/$(DESIGN)_c0_round$(C0_ROUND)
 C0_ROUND_CHECKS = $(BUILD)/own-checks-c0-round$(C0_ROUND)
 
-.PHONY: c0 c0-read c0-round c0-round-check c0-signoff c0-own-checks c0-count-self-test
+.PHONY: c0 c0-rounds c0-read c0-round c0-round-check c0-signoff c0-own-checks c0-count-self-test
 
-# every round in order, each checked before the next, then the whole sign-off of the last
-# A round after the first starts from the parasitics that its predecessor's timing check extracted.
-c0: $(B1_FINAL_DB)
+# every round in order, then the whole sign-off of the last
+# C0 only reads the B1 database, and never remakes it, so that a new checkout leaves it as built.
+c0: c0-rounds
+	$(MAKE) --no-print-directory c0-signoff RECORD=$(RECORD)
+
+# each round but the last is checked before the next starts from the parasitics of its check
+# The last round's equivalence, timing and change count are those of its whole sign-off.
+c0-rounds:
+	@test -f $(B1_FINAL_DB) || { echo "c0: no B1 database $(B1_FINAL_DB), run make b1 first"; exit 1; }
 	@for round in $(C0_ROUNDS); do \
 	  $(MAKE) --no-print-directory c0-round C0_ROUND=$$round || exit 1; \
-	  $(MAKE) --no-print-directory c0-round-check C0_ROUND=$$round || exit 1; \
+	  [ $$round = $(C0_LAST) ] || $(MAKE) --no-print-directory c0-round-check C0_ROUND=$$round || exit 1; \
 	done
-	$(MAKE) --no-print-directory c0-signoff RECORD=$(RECORD)
 
 # B1 read at the C0 period, before any round
 # Setup at the slow corner with a trial of every swap, hold at the fast corner in each mode, and
 # setup at the periods around the shortest that B1 meets unchanged. Each is a session of its own.
 C0_READ_DIR := $(C0_DIR)/read
 C0_READS := slow:func:833:trial fast:func:833 fast:shift:833 fast:capture:833 slow:shift:833 \
-  slow:capture:833 slow:func:882 slow:func:883
-c0-read: $(B1_FINAL_DB)
+  slow:capture:833 slow:func:882 slow:func:883 slow:func:884
+c0-read:
+	@test -f $(B1_FINAL_DB) || { echo "c0: no B1 database $(B1_FINAL_DB), run make b1 first"; exit 1; }
 	mkdir -p $(C0_READ_DIR)
 	$(PIPEFAIL) for read in $(C0_READS); do \
 	  IFS=: read corner mode period trial <<< "$$read"; \
@@ -123,7 +129,8 @@ c0-own-checks: c0-count-self-test
 	  | tee $(C0_ROUND_CHECKS)/slvt_share.log
 
 # the change count must fail a round one cell over 3% of B1's standard cells
-c0-count-self-test: $(B1_FINAL_DB)
+c0-count-self-test:
+	@test -f $(B1_FINAL_DB) || { echo "c0: no B1 database $(B1_FINAL_DB), run make b1 first"; exit 1; }
 	mkdir -p $(C0_DIR)/count_self_test
 	$(PIPEFAIL) COUNT_BASE=$(B1_FINAL_DB) COUNT_SCRATCH=$(C0_DIR)/count_self_test \
 	  openroad -no_init -exit eco/count_self_test.tcl 2>&1 | tee $(C0_DIR)/count_self_test/self_test.log

@@ -68,8 +68,9 @@ Sign-off's Yosys read of that netlist stopped (``Cannot add cell \u_control_regi
 The gates now carry ``_cell``, and the same ECO, rerun, gave the same route.
 After the sign-off, the scan tracing of eco/b1/eco.tcl and the picture drawing were merged with their twins, and the ECO was run again: the DEF, the netlist, the stitching record and the SPEF came out the same.
 
-The finish stage reads hold with both corners loaded, and on the first layout it reported -10.7 ps at ``lookup_error_count[0]``, on a path from a ``clear_request`` flop on ``clk_axi``.
-Read with the FF Liberty alone, as sign-off reads it, the worst hold was +5.8 ps (the B0 figure), and the counters' D pins had 26 ps or more, so no hold cell was added.
+Hold at FF, read with the FF Liberty alone as sign-off reads it, was +5.8 ps (the B0 figure), and the counters' D pins had 26 ps or more, so no hold cell was added.
+The finish stage had reported -10.7 ps at ``lookup_error_count[0]``, on a path from a ``clear_request`` flop on ``clk_axi``, and that figure is not the layout's.
+The finish stage loads both corners in one session, and there the divided ``clk_axi`` takes a latency that mixes the two corners, so a path between ``clk_axi`` and ``clk`` reads a hold slack that neither corner has.
 The two leaves that gained sinks are lightly loaded: their clock pins read at most 22.7 ps of slew at SS before the ECO and 25.8 ps after, against the worst clock pin of the block, 59.9 ps at TT on a packer leaf that the ECO does not touch.
 
 Sign-off

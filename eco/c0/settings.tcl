@@ -10,6 +10,9 @@ if {[info exists ::env(B1_FINAL_DB)]} {
   set b1_db $::env(B1_FINAL_DB)
 }
 set b1_parasitics build/signoff/${design}_b1/parasitics
+if {[info exists ::env(C0_START_PARASITICS)]} {
+  set b1_parasitics $::env(C0_START_PARASITICS)
+}
 set c0_sdc_files {constraints/kerf_epc_b0.sdc}
 set c0_period_ps 833
 
