@@ -114,7 +114,7 @@ c0-own-checks: c0-count-self-test
 	$(PIPEFAIL) for round in $(C0_ROUNDS); do \
 	  start=$(B1_FINAL_DB); [ $$round = 1 ] || start=$(C0_DIR)/round$$((round - 1))/final/$(DESIGN).odb; \
 	  report=; [ $$round != $(C0_LAST) ] || report=$(BUILD)/signoff/$(DESIGN)_c0/report.json; \
-	  COUNT_START=$$start COUNT_END=$(C0_DIR)/round$$round/final/$(DESIGN).odb COUNT_BASE=$(B1_FINAL_DB) \
+	  env COUNT_START=$$start COUNT_END=$(C0_DIR)/round$$round/final/$(DESIGN).odb COUNT_BASE=$(B1_FINAL_DB) \
 	    $${report:+COUNT_REPORT=$$report} COUNT_OUT=$(C0_DIR)/round$$round/changes.txt \
 	    openroad -no_init -exit eco/count_changes.tcl || exit 1; \
 	done 2>&1 | tee $(C0_ROUND_CHECKS)/count_changes.log
