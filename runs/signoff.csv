@@ -50,3 +50,20 @@ kerf_epc_b1,setup_slack_ns,0.006337
 kerf_epc_b1,synth_cells,72293
 kerf_epc_b1,timed_endpoints,74954
 kerf_epc_b1,wire_length_um,877213
+kerf_epc_c0,bench_flit_interval_cycles,4
+kerf_epc_c0,bench_lines_per_host_flit,3.04
+kerf_epc_c0,bench_lookup_latency_cycles,4
+kerf_epc_c0,bench_transit_latency_cycles,9
+kerf_epc_c0,cell_area_um2,11182
+kerf_epc_c0,core_area_um2,32838.4
+kerf_epc_c0,die_area_um2,34465.7
+kerf_epc_c0,excepted_endpoints,17128
+kerf_epc_c0,exceptions,8
+kerf_epc_c0,hold_slack_ns,0.005764
+kerf_epc_c0,max_delays_ns,10.833
+kerf_epc_c0,period_ns,0.833
+kerf_epc_c0,power_mw,109.893
+kerf_epc_c0,setup_slack_ns,0.005002
+kerf_epc_c0,synth_cells,72293
+kerf_epc_c0,timed_endpoints,74954
+kerf_epc_c0,wire_length_um,877213
