@@ -2,7 +2,7 @@ Integration notes
 =================
 
 Kerf-EPC is placed once at each of the 16 host-facing edge ports of the switch.
-It ships in three revisions in the same outline and with the same pins: A0 with ``clk`` at 926 ps, B0 with ``clk`` at 889 ps, and B1, which is B0 with a counter clear added by a functional ECO.
+It ships in four revisions in the same outline and with the same pins: A0 with ``clk`` at 926 ps, B0 with ``clk`` at 889 ps, B1, which is B0 with a counter clear added by a functional ECO, and C0, which is B1 with ``clk`` at 833 ps.
 What follows applies to every revision, and where they differ the tables give each.
 The ports and registers are defined in the Interface document, and the floorplan and margins in the Specification.
 
@@ -93,23 +93,27 @@ Clocks
    * - Clock
      - Source
      - A0 period
-     - B0 period
+     - B0 and B1 period
+     - C0 period
      - Setup uncertainty
      - Hold uncertainty
    * - ``clk``
      - pin at the south-west corner
      - 926 ps
      - 889 ps
+     - 833 ps
      - 27.78 ps
      - 8 ps
    * - ``clk_axi``
      - clock gate on ``clk``, enabled by ``clk_half_en``
      - 1,852 ps
      - 1,778 ps
+     - 1,666 ps
      - 55.56 ps
      - 8 ps
    * - ``clk`` in shift and capture
      - pin at the south-west corner
+     - 10 ns
      - 10 ns
      - 10 ns
      - 300 ps
@@ -117,7 +121,7 @@ Clocks
 
 ``clk`` comes from the port group's spine and enters at the south-west corner, where the block's clock tree has its root.
 In run 15 the mean arrival at A0's registers was 273.7 ps after the ``clk`` pin at SS and 173.0 ps at FF, with a skew of 56.9 ps and 37.2 ps.
-B0 keeps the A0 tree.
+B0, B1 and C0 keep the A0 tree.
 
 ``clk_axi`` is made inside the block by a clock gate on ``clk``, as Interface, Clocks describes.
 Drive ``clk_half_en`` high in every second ``clk`` cycle.
@@ -199,47 +203,55 @@ At the top, your own path from a launching register to an input pin, or from an 
      - Clock
      - Share
      - A0 (ps)
-     - B0 (ps)
+     - B0 and B1 (ps)
+     - C0 (ps)
    * - fabric ingress
      - inputs ``fab_rx_valid``, ``fab_rx_first``, ``fab_rx_data``, output ``fab_rx_ready``
      - ``clk``
      - 50%
      - 463.0
      - 444.5
+     - 416.5
    * - credit return
      - outputs ``fab_crd_valid``, ``fab_crd_class``, ``fab_crd_count``
      - ``clk``
      - 50%
      - 463.0
      - 444.5
+     - 416.5
    * - host egress
      - input ``host_tx_ready``, outputs ``host_tx_valid``, ``host_tx_first``, ``host_tx_data``
      - ``clk``
      - 40%
      - 370.4
      - 355.6
+     - 333.2
    * - lookup
      - inputs ``lkp_req_*``, outputs ``lkp_rsp_*``
      - ``clk``
      - 45%
      - 416.7
      - 400.05
+     - 374.85
    * - AXI4-Lite
      - every ``axi_*`` input and output
      - ``clk_axi``
      - 35%
      - 648.2
      - 622.3
+     - 583.1
    * - AXI clock enable
      - input ``clk_half_en``
      - ``clk``
      - 50%
      - 463.0
      - 444.5
+     - 416.5
    * - scan
      - inputs ``scan_in``, outputs ``scan_out``
      - ``clk`` in shift
      - 50%
+     - 5,000
      - 5,000
      - 5,000
 
@@ -255,9 +267,9 @@ Setup is signed off at SS and hold at SS and FF, with 5% OCV on cells and nets a
 Hand-off views
 --------------
 
-``make handoff`` writes the views of A0 to build/handoff/a0/, those of B0 to build/handoff/b0/ and those of B1 to build/handoff/b1/.
-A0's views come from its final database, B0's from the final database of its last ECO round (build/b0/roundN/final), and B1's from build/b1/final.
-The target stops with a message if the B0 or B1 database is missing, and ``make b0`` and ``make b1`` build them.
+``make handoff`` writes the views of each revision to its own folder, build/handoff/a0/, b0/, b1/ and c0/.
+A0's views come from its final database, B0's from the final database of its last ECO round (build/b0/roundN/final), B1's from build/b1/final, and C0's from the final database of its last round (build/c0/roundN/final).
+The target stops with a message if the B0, B1 or C0 database is missing, and ``make b0``, ``make b1`` and ``make c0`` build them.
 No generated view is committed.
 
 .. list-table:: Views in each revision's folder
@@ -280,7 +292,7 @@ No generated view is committed.
 
 Each constraints file is written by ``write_sdc`` from an OpenROAD session of that mode on the final database, with the clock tree built.
 Its clocks are propagated, and its port delays carry their reference pins.
-The files of B0 and B1 are read at 889 ps from the B0 constraints.
+The files of B0 and B1 are read at 889 ps from the B0 constraints, and those of C0 at 833 ps from the same file.
 
 The timing models are ``write_timing_model`` views of the block's ports.
 Each corner is written in an OpenROAD session of its own, from the final database with that corner's Liberty alone and the block's own extraction.
@@ -338,6 +350,7 @@ Each flop's inverted output (QN) drives the scan input of the next, and the last
 
 A full load therefore takes 703 shift cycles.
 B0 has the same chains, because its ECO rounds swap no flop and sign-off holds its logic to A0's.
+C0 has B1's chains for the same reason.
 B1 adds six flops, so its chain 0 holds 708 flops, chain 4 holds 703, and a full load takes 708 shift cycles.
 Its stitching record is build/b1/eco/reports/scan_chains.txt, which the ECO traces from the B1 database.
 
@@ -386,6 +399,42 @@ A0 and B0 ignore a write to a counter, so a driver can clear after each read on 
 Software that must know the revision has to learn it from outside the block.
 
 No revision carries spare cells, so a later fix of any revision cannot be made in metal alone and needs new base layers.
+
+C0
+--
+
+C0 is B1 with ``clk`` raised to 833 ps and ``clk_axi`` to 1,666 ps by timing ECO rounds on the routed B1 database.
+It has B1's function, registers, outline, pins, pin order, macro placement, clock root, clock tree and scan chains, and software cannot tell it from B1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - B1
+     - C0
+   * - ``clk`` and ``clk_axi`` periods
+     - 889 ps and 1,778 ps
+     - 833 ps and 1,666 ps
+   * - port budgets
+     - shares of 889 ps (Port budgets)
+     - the same shares of 833 ps, 22 to 39 ps less than B1's
+   * - setup uncertainty
+     - 27.78 ps and 55.56 ps
+     - the same
+   * - threshold mix
+     - 2.42% SLVT, the rest LVT
+     - 4.66% SLVT, the rest LVT
+   * - power at TT, ``test=workload`` at the revision's period
+     - 104.3 mW
+     - 109.9 mW
+   * - static IR drop, VDD and VSS
+     - 1.94% and 2.35%
+     - 2.06% and 2.51%
+
+Round 1 swapped 1,821 LVT logic cells for their SLVT twins, so no cell moved and no wire changed (run 26).
+To use C0, the top must close ``clk`` at 833 ps with the C0 budgets above and the C0 timing views, and feed the block's M9 pins so that their own drop and the chip grid's stay within the chip's budget at the higher power.
+The block's worst setup slack at 833 ps is +5.0 ps, on the path from the core reset synchronizer to ``host_tx_data``, so the host egress output budget has that little margin inside the block.
+The sibling converter's lookup timing is unchanged in cycles.
 
 What was not checked
 --------------------

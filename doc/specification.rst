@@ -7,13 +7,13 @@ It takes port-based-routing (PBR) flits from the fabric crossbar, strips the por
 When the host answers, the sibling host-to-fabric converter looks the tag up through the lookup port and gets back the requester's port ID and original tag.
 The flit, slot and message formats are given in Interface, Flits and Interface, Messages.
 
-The block is implemented flat in ASAP7 and closed twice.
+The block is implemented flat in ASAP7 and closed at three clock rates.
 Revision A0 signs off at 1.08 GHz, and revision B0 at 1.125 GHz by timing ECO on the routed A0 database, in the same outline and with the same pins.
 Revision B1 adds a counter clear to B0 by a functional ECO on the routed B0 database.
+Revision C0 is B1's function at 1.2 GHz, reached by timing ECO on the routed B1 database.
 What you see at the ports and in the registers is given in the Interface document, and this page does not repeat it.
 This page explains how the design meets that contract and derives its main sizes and margins.
-No figure on this page has been measured yet.
-Where a figure will come from a run, the run is named.
+Where a figure comes from a run, the run is named.
 
 Units and data flow
 -------------------
@@ -299,20 +299,24 @@ Clocks and modes
    * - Clock
      - Source
      - A0
-     - B0
+     - B0 and B1
+     - C0
      - Modes
    * - ``clk``
      - port at the south-west corner
      - 926 ps
      - 889 ps
+     - 833 ps
      - func
    * - ``clk_axi``
      - clock gate on ``clk``, enabled by ``clk_half_en``
      - 1,852 ps
      - 1,778 ps
+     - 1,666 ps
      - func
    * - ``clk``
      - port at the south-west corner
+     - 10 ns
      - 10 ns
      - 10 ns
      - shift, capture
@@ -633,6 +637,23 @@ Every other cell is locked while the new cells are legalized, and only the nets 
 
 The ECO may change at most 1% of A0's 81,064 standard cells, which is 810, with each kind counted apart, and the count fails a change over that bound.
 B1's sign-off proves the layout equivalent to the patched RTL synthesized by the project's synthesis script, and it holds ports, pins, pin order, outline, placement and the clock tree to the B0 database, apart from the new flops on the tree.
+
+Speed grade by ECO (C0)
+-----------------------
+
+C0 runs B1's function with ``clk`` at 833 ps and ``clk_axi`` at 1,666 ps.
+It is reached by timing ECO rounds on the routed B1 database, so the RTL (the B1 tree), macro placement, pins, pin order, outline, clock root and clock tree are those of B1.
+The C0 constraints are the B0 file read with the period set to 833 ps, so every port budget keeps its share of the period, and the setup uncertainty stays at the locked 27.78 ps for ``clk`` and 55.56 ps for ``clk_axi``.
+That is 2.8 ps stricter than 3% of 833 ps.
+
+Moving from 889 ps to 833 ps takes 56 ps from every register-to-register cycle, and 28 ps from the fabric input paths, whose external delay is half the period.
+B1 meets setup unchanged down to 883 ps, so the rounds must recover about 50 ps at the worst endpoint.
+The read of B1 at 833 ps before any round found the failing paths made almost only of LVT cell delay, with wires at 8% of it, and every one of them, the tag loop included, within reach of threshold swaps (run 25 in runs/).
+
+Each round may add, move, resize or swap at most 3% of B1's 81,178 standard cells, which is 2,435, with each kind counted apart.
+No round touches a clock-tree cell, clock gate or scan connection, and SLVT stays at or under 32% of the cells.
+A swap that would take a cell's outputs under 10 ps of hold slack at FF in any mode is not made.
+Each round is proved equivalent to the B1 RTL as synthesized, and timed in every mode at SS and FF with hold judged one corner at a time, since a session with both corners loaded gives ``clk_axi`` a latency that mixes them.
 
 Tag pool size
 -------------

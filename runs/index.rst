@@ -269,5 +269,25 @@ Instances count standard cells without tap cells and macros.
      - n/a
      - n/a
      - n/a
+   * - :doc:`25-c0-read`
+     - ``e7d108d``, read only
+     - B1 database read at 833 ps by path group and unit, with a trial of threshold swaps
+     - -49.7 at 833 ps (B1 unchanged meets 883 ps)
+     - -4.34
+     - +5.8 (FF, every mode)
+     - n/a
+     - n/a
+     - 81,178
+     - 11,182
+   * - :doc:`26-c0-round1`
+     - ``e7d108d``, ``4d996f1`` for the own checks
+     - C0 round 1, 1,821 threshold swaps on the B1 database: SIGNOFF PASS at 833 ps, with every own check
+     - +5.0 at 833 ps
+     - 0
+     - +5.8 (FF, every mode)
+     - 0
+     - 0 (deck and router)
+     - 81,178
+     - 11,182
 
-The B0 rounds have a table of their own in :doc:`b0-rounds`.
+The B0 rounds have a table of their own in :doc:`b0-rounds`, and the C0 rounds in :doc:`c0-rounds`.

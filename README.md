@@ -3,41 +3,42 @@
 Kerf-EPC is the fabric-to-host edge converter of one host-facing port of a CXL 3 fabric switch.
 It takes port-based-routing (PBR) half flits from the fabric crossbar, strips the port IDs, gives each request and back-invalidate snoop a host tag from a pool of `TAGS` (768), repacks the messages into 256-byte hierarchy-based-routing (HBR) flits for the host link layer, and answers tag lookups from the sibling host-to-fabric converter.
 The block is implemented flat in the ASAP7 kit with ten SRAM macros, for 1.08 GHz (revision A0) and then 1.125 GHz (revision B0, by timing ECO on the routed A0 database).
-Revision B1 adds to B0 a clear of the error counters by an AXI write, as a functional ECO on the routed B0 database.
+Revision B1 adds to B0 a clear of the error counters by an AXI write, as a functional ECO on the routed B0 database, and revision C0 runs B1 at 1.2 GHz, by timing ECO on the routed B1 database.
 
 ![Final layout](runs/pictures/final_layout.png)
 
-**Status: A0 signed off at 926 ps, B0 and B1 signed off at 889 ps.** The RTL of A0 and B0 is frozen at commit `afc126b`, and B1 adds eco/b1/control_registers.patch to it.
+**Status: A0 signed off at 926 ps, B0 and B1 signed off at 889 ps, C0 signed off at 833 ps.** The RTL of A0 and B0 is frozen at commit `afc126b`, and B1 adds eco/b1/control_registers.patch to it.
 A0: `make signoff` gave SIGNOFF PASS (28 checks) and every own check passed on the final layout of run 14 (run 15). The same command in a clean checkout of commit `c975191` rebuilt every stage in 3 h 12 min, gave the same layout and the same figures, and passed again (run 17).
 B0: one timing ECO round on a copy of that database swapped 1,017 cells to SLVT, and its whole sign-off gave SIGNOFF PASS (29 checks, equivalence to the frozen RTL and the frozen outline and pins among them) with every own check passing (run 16).
 B1: a functional ECO on a copy of the B0 database adds a clear of the error counters by an AXI write (114 cells, nothing moved), and its whole sign-off gave SIGNOFF PASS (29 checks, equivalence to the patched RTL and the frozen outline, pins, placement and clock tree among them) with every own check passing (run 19).
+C0: one timing ECO round on a copy of the B1 database swapped 1,821 cells to SLVT, and its whole sign-off gave SIGNOFF PASS (29 checks, equivalence to the B1 RTL and the frozen outline, pins, placement and clock tree among them) with every own check passing (run 26, after the read of run 25).
 All three: `make signoff` in a clean checkout of commit `9cb189e` built A0, B0 and B1 from synthesis in 4 h 40 min, gave SIGNOFF PASS for each with every own check passing, and repeated the layouts and figures of runs 15, 16 and 19 (run 23).
-The layout figures of A0 come from the netlist of commit `afc126b` and the scripts of commit `1089a32`, those of B0 from the ECO scripts and configuration of commit `bb5996c`, and those of B1 from commit `7035de9`. The function figures come from the testbench at the commit of this README, with eco/b1/bench.patch for B1.
+The layout figures of A0 come from the netlist of commit `afc126b` and the scripts of commit `1089a32`, those of B0 from the ECO scripts and configuration of commit `bb5996c`, those of B1 from commit `7035de9`, and those of C0 from commit `e7d108d`. The function figures come from the testbench at the commit of this README, with eco/b1/bench.patch for B1.
 
-| Target | Specification | A0 | B0 | B1 | Run |
-|---|---|---|---|---|---|
-| Main clock | A0 926 ps, B0 and B1 889 ps, at SS with 5% OCV and 27.78 ps setup uncertainty | WNS +4.6 ps | WNS +6.4 ps | WNS +6.3 ps | 15 (`1089a32`), 16 (`bb5996c`), 19 (`7035de9`) |
-| Hold | met at SS and FF | +5.8 ps | +5.8 ps | +5.8 ps | 15 (`1089a32`), 16 (`bb5996c`), 19 (`7035de9`) |
-| Host flit interval | one flit every 4 cycles | 4 cycles | 4 cycles | 4 cycles | bench `test=workload` |
-| Lookup latency | fixed, at most 5 cycles | 4 cycles | 4 cycles | 4 cycles | bench `test=workload` |
-| Transit, fabric to host, uncontended | at most 12 cycles | 9 cycles | 9 cycles | 9 cycles | bench `test=transit` |
-| Instances | about 48,000 | 81,064 on the final layout (72,145 at synthesis), `TAGS` at 768 | 81,064, none added | 81,178, 114 added to B0 | 15 (`1089a32`), 16 (`bb5996c`), 19 (`7035de9`) |
-| ECO round size | at most 3% of the standard cells a round, 1% for the B1 change | | 1,017 swapped (1.25%), 0 added, moved or resized | 114 added (0.14%), 0 moved, resized, swapped or removed, against a bound of 810 (1%) | 16, 19 (`7035de9`) |
-| Outline and pins | die at most 34,466 um2, B0 and B1 the same as A0 | die 34,466 um2 (147.744 x 233.280 um), 52.2% at floorplan | same outline, pins and pin order (`frozen`) | same outline, pins, pin order and placement as B0 (`frozen`) | 15 (`1089a32`), 16 (`bb5996c`), 19 (`7035de9`) |
-| SLVT share | at most 32% (plan: 20% for A0) | 1.17% | 2.42% | 2.42% | 15 (`1089a32`), 16 (`bb5996c`), 19 (`7035de9`) |
-| Clock insertion delay and skew | at most 350 ps and 80 ps | SS 319.6 ps and 56.9 ps, FF 204.2 ps and 37.2 ps | the same tree | the same tree with 6 sinks added: SS 319.6 ps and 56.9 ps, FF 204.2 ps and 37.2 ps | 15 (`1089a32`), 16 (`bb5996c`), 19 (`7035de9`) |
-| Port registers from the mean clock arrival | within 30 ps | -28.4 ps at SS, -16.7 ps at FF | the same | -28.5 ps at SS, -16.7 ps at FF | 15 (`1089a32`), 16 (`bb5996c`), 19 (`7035de9`) |
-| Clock-pin slew at TT | at most 60 ps | 59.9 ps | 59.9 ps | 59.9 ps | 15 (`1089a32`), 16 (`bb5996c`), 19 (`7035de9`) |
-| Slew | Liberty's 320 ps | 0 pins over, worst 264.5 ps at SS | 0 pins over, worst 270.7 ps at FF | 0 pins over, worst 270.7 ps at FF | 15 (`1089a32`), 16 (`bb5996c`), 19 (`7035de9`) |
-| Routing, DRC deck, LVS | clean, no class beyond a stock block's | pass | pass | pass | 15 (`1089a32`), 16 (`bb5996c`), 19 (`7035de9`) |
-| Static IR drop | 3% per rail | 1.86% VDD, 2.26% VSS | 1.94% VDD, 2.35% VSS | 1.94% VDD, 2.35% VSS | 15 (`1089a32`), 16 (`bb5996c`), 19 (`7035de9`) |
-| Equivalence to the frozen RTL, crossings, structure | pass | pass | pass, every round | pass, to the patched RTL | 15 (`1089a32`), 16 (`bb5996c`), 19 (`7035de9`) |
-| Scan shift through 16 chains, four-state netlist after reset | pass | pass | pass | pass, chains of up to 708 flops | 15 (`1089a32`), 16 (`bb5996c`), 19 (`7035de9`) |
-| Gate-level testbench, synthesized and final netlists | pass from random starts | 24 of 24 items | 24 of 24 items | 24 of 24 items | 15 (`1089a32`), 16 (`bb5996c`), 19 (`7035de9`) |
-| Power at TT, workload | no target | 101 mW | 104 mW | 104 mW | 15 (`1089a32`), 16 (`bb5996c`), 19 (`7035de9`) |
-| Testbench | every run passes | 15 of 15 items | 15 of 15 items | 15 of 15 items, with the counter clear | 15 (`1089a32`), 16 (`bb5996c`), 19 (`7035de9`) |
-| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | 30 of 30 and 19 of 20 | 30 of 30 and 19 of 20 | 15 (`1089a32`), 16 (`bb5996c`), 19 (`7035de9`) |
-| Line and branch coverage | 90% | 100% and 100% | 100% and 100% | 100% and 100% | 15 (`1089a32`), 16 (`bb5996c`), 19 (`7035de9`) |
+| Target | Specification | A0 | B0 | B1 | C0 | Run |
+|---|---|---|---|---|---|---|
+| Main clock | A0 926 ps, B0 and B1 889 ps, C0 833 ps, at SS with 5% OCV and 27.78 ps setup uncertainty | WNS +4.6 ps | WNS +6.4 ps | WNS +6.3 ps | WNS +5.0 ps | 15 (`1089a32`), 16 (`bb5996c`), 19 (`7035de9`), 26 (`e7d108d`) |
+| Hold | met at SS and FF | +5.8 ps | +5.8 ps | +5.8 ps | +5.8 ps | 15 (`1089a32`), 16 (`bb5996c`), 19 (`7035de9`), 26 (`e7d108d`) |
+| Host flit interval | one flit every 4 cycles | 4 cycles | 4 cycles | 4 cycles | 4 cycles | bench `test=workload` |
+| Lookup latency | fixed, at most 5 cycles | 4 cycles | 4 cycles | 4 cycles | 4 cycles | bench `test=workload` |
+| Transit, fabric to host, uncontended | at most 12 cycles | 9 cycles | 9 cycles | 9 cycles | 9 cycles | bench `test=transit` |
+| Instances | about 48,000 | 81,064 on the final layout (72,145 at synthesis), `TAGS` at 768 | 81,064, none added | 81,178, 114 added to B0 | 81,178, none added | 15 (`1089a32`), 16 (`bb5996c`), 19 (`7035de9`), 26 (`e7d108d`) |
+| ECO round size | at most 3% of the standard cells a round (of A0 for B0, of B1 for C0), 1% for the B1 change |  | 1,017 swapped (1.25%), 0 added, moved or resized | 114 added (0.14%), 0 moved, resized, swapped or removed, against a bound of 810 (1%) | 1,821 swapped (2.24%), 0 added, moved, resized or removed, against a bound of 2,435 (3% of B1) | 16, 19 (`7035de9`), 26 (`e7d108d`) |
+| Outline and pins | die at most 34,466 um2, B0, B1 and C0 the same as A0 | die 34,466 um2 (147.744 x 233.280 um), 52.2% at floorplan | same outline, pins and pin order (`frozen`) | same outline, pins, pin order and placement as B0 (`frozen`) | same outline, pins, pin order, placement and clock tree as B1 (`frozen`) | 15 (`1089a32`), 16 (`bb5996c`), 19 (`7035de9`), 26 (`e7d108d`) |
+| SLVT share | at most 32% (plan: 20% for A0) | 1.17% | 2.42% | 2.42% | 4.66% | 15 (`1089a32`), 16 (`bb5996c`), 19 (`7035de9`), 26 (`e7d108d`) |
+| Clock insertion delay and skew | at most 350 ps and 80 ps | SS 319.6 ps and 56.9 ps, FF 204.2 ps and 37.2 ps | the same tree | the same tree with 6 sinks added: SS 319.6 ps and 56.9 ps, FF 204.2 ps and 37.2 ps | the B1 tree: SS 319.6 ps and 56.9 ps, FF 204.2 ps and 37.2 ps | 15 (`1089a32`), 16 (`bb5996c`), 19 (`7035de9`), 26 (`e7d108d`) |
+| Port registers from the mean clock arrival | within 30 ps | -28.4 ps at SS, -16.7 ps at FF | the same | -28.5 ps at SS, -16.7 ps at FF | -28.5 ps at SS, -16.7 ps at FF | 15 (`1089a32`), 16 (`bb5996c`), 19 (`7035de9`), 26 (`e7d108d`) |
+| Clock-pin slew at TT | at most 60 ps | 59.9 ps | 59.9 ps | 59.9 ps | 59.9 ps | 15 (`1089a32`), 16 (`bb5996c`), 19 (`7035de9`), 26 (`e7d108d`) |
+| Slew | Liberty's 320 ps | 0 pins over, worst 264.5 ps at SS | 0 pins over, worst 270.7 ps at FF | 0 pins over, worst 270.7 ps at FF | 0 pins over, worst 271.5 ps at FF | 15 (`1089a32`), 16 (`bb5996c`), 19 (`7035de9`), 26 (`e7d108d`) |
+| Routing, DRC deck, LVS | clean, no class beyond a stock block's | pass | pass | pass | pass | 15 (`1089a32`), 16 (`bb5996c`), 19 (`7035de9`), 26 (`e7d108d`) |
+| Static IR drop | 3% per rail | 1.86% VDD, 2.26% VSS | 1.94% VDD, 2.35% VSS | 1.94% VDD, 2.35% VSS | 2.06% VDD, 2.51% VSS | 15 (`1089a32`), 16 (`bb5996c`), 19 (`7035de9`), 26 (`e7d108d`) |
+| Equivalence to the frozen RTL, crossings, structure | pass | pass | pass, every round | pass, to the patched RTL | pass, to the B1 RTL | 15 (`1089a32`), 16 (`bb5996c`), 19 (`7035de9`), 26 (`e7d108d`) |
+| Scan shift through 16 chains, four-state netlist after reset | pass | pass | pass | pass, chains of up to 708 flops | pass, B1's chains | 15 (`1089a32`), 16 (`bb5996c`), 19 (`7035de9`), 26 (`e7d108d`) |
+| Gate-level testbench, synthesized and final netlists | pass from random starts | 24 of 24 items | 24 of 24 items | 24 of 24 items | 24 of 24 items | 15 (`1089a32`), 16 (`bb5996c`), 19 (`7035de9`), 26 (`e7d108d`) |
+| Power at TT, workload | no target | 101 mW | 104 mW | 104 mW | 110 mW | 15 (`1089a32`), 16 (`bb5996c`), 19 (`7035de9`), 26 (`e7d108d`) |
+| Testbench | every run passes | 15 of 15 items | 15 of 15 items | 15 of 15 items, with the counter clear | 15 of 15 items, the B1 bench | 15 (`1089a32`), 16 (`bb5996c`), 19 (`7035de9`), 26 (`e7d108d`) |
+| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | 30 of 30 and 19 of 20 | 30 of 30 and 19 of 20 | 30 of 30 and 19 of 20 | 15 (`1089a32`), 16 (`bb5996c`), 19 (`7035de9`), 26 (`e7d108d`) |
+| Line and branch coverage | 90% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | 15 (`1089a32`), 16 (`bb5996c`), 19 (`7035de9`), 26 (`e7d108d`) |
 
 ## Required tools
 
@@ -60,11 +61,13 @@ The flow uses Yosys (with `read_slang`), OpenROAD and OpenSTA, Verilator, Icarus
 | `make own-checks` | the project's own checks on the final layout: scan shift, four-state simulation, clock insertion, skew and port-register spread at SS and FF, SLVT share |
 | `make b1` | B1 from a built B0: the patched tree (`make b1-tree`), its synthesis (`make b1-synth`), the ECO with its views (`make b1-eco`), and the whole sign-off at 889 ps with the own checks and the change count (`make b1-signoff`) |
 | `make b0` | the B0 timing ECO rounds on a copy of the signed-off A0 database, each with its views, whole sign-off at 889 ps, own checks and change count; `make b0-round ROUND=N` and `make b0-signoff ROUND=N` run one round's parts |
-| `make signoff` | every A0 stage to GDS, the whole `signoff` run and the own checks, then `make b0` and `make b1`; `RECORD=1` writes runs/signoff.csv for all three |
-| `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF for each corner and the constraints of each mode, for A0, B0 and B1 in build/handoff/a0, b0 and b1 |
-| `make ci` | what CI runs: `signoff` lock, design, bench, mutants and coverage for A0 and, on the patched tree, for B1, the flow through global placement, `signoff run --early` of A0 and of B0 on the placed database, and the floorplan check with its bad-input case |
+| `make c0-read` | the B1 database read at 833 ps, setup at SS and hold at FF in each mode, one corner a session, with a trial of every threshold swap and the shortest period that B1 meets unchanged |
+| `make c0` | C0 from a built B1: its timing ECO rounds on a copy of the B1 database (`make c0-round C0_ROUND=N`, each checked by `make c0-round-check C0_ROUND=N` before the next), then the whole sign-off at 833 ps with the own checks and the change count (`make c0-signoff`) |
+| `make signoff` | every A0 stage to GDS, then each revision's whole `signoff` run and own checks beside the next revision's ECO (A0 beside the B0 round, B0 beside the B1 ECO, B1 beside the C0 rounds), and C0's last; `RECORD=1` writes runs/signoff.csv for all four |
+| `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF for each corner and the constraints of each mode, for A0, B0, B1 and C0 in build/handoff/a0, b0, b1 and c0 |
+| `make ci` | what CI runs, in two lanes side by side: `signoff` lock, design, bench, mutants and coverage for A0 and, on the patched tree, for B1; and the flow through global placement, `signoff run --early` of A0 and of B0 on the placed database, and the floorplan check with its bad-input case |
 
-CI runs `.ci/run`, which calls `make ci`. From a fresh clone with an empty home folder it passed all 7 steps in 19 min 32 s with 8 threads (commit `eef7e18`), of which the B1 bench, mutants and coverage took 10 min 2 s. With the B1 review cases of run 22 it passed all 7 in 22 min 57 s (commit `f2e9d83`), of which the B1 steps took 12 min 30 s, while a formal run used 4 other cores.
+CI runs `.ci/run`, which calls `make ci`. With the B1 review cases of run 22 and its steps one after another, it passed all 7 steps in 22 min 57 s from a fresh clone (commit `f2e9d83`). Its two lanes now run side by side, the benches with 8 threads and the layout steps with 6, since they share nothing. From a fresh clone of commit `e4e3720` with an empty home folder it passed all 7 in 12 min 35 s, the layout lane done after 8 min and the B1 bench lane after 12 min 34 s, while the C0 sign-off and a clean-checkout `make signoff` were using the other cores.
 The utilization and the other floorplan targets are held by `scripts/check_floorplan.tcl` in CI, and the command's own figures cover IR drop, so the project has no separate script for them.
 Make `build/` a link to a cache folder before long runs, since a run rewrites its stage folder.
 
@@ -86,9 +89,10 @@ Make `build/` a link to a cache folder before long runs, since a run rewrites it
 
 ## Open
 
-- The clock-pin slew at TT (59.9 ps against 60 ps) and the port-register offset at SS (28.5 ps against 30 ps) have little margin in every revision, because B0 and B1 keep the A0 tree.
+- The clock-pin slew at TT (59.9 ps against 60 ps) and the port-register offset at SS (28.5 ps against 30 ps) have little margin in every revision, because B0, B1 and C0 keep the A0 tree.
 - `make formal` fails: the tag allocator proof, split into one task a check, passes at `TAGS` = 768, the built size, but four bank-count checks at 1,024 are undecided after 1,800 s each (run 24, signoff/pending).
 - The instance count is 69% above the plan's 48,000 at the smallest accepted `TAGS`; see Specification, Tag pool size.
-- No register tells B1 from A0 and B0 (Integration notes, B1), and no revision carries spare cells, so a later fix needs new base layers.
+- No register tells B1 from A0 and B0, or C0 from B1 (Integration notes, B1 and C0), and no revision carries spare cells, so a later fix needs new base layers.
 - In B1 a clear one cycle early is caught by the bench only on `CNT_DISCARD` and `CNT_LOOKUP_ERROR`, because the Interface leaves the counting edge of the unpacker's three counters free (Verification, Known limits).
-- CI runs `signoff run --early` for A0 and B0 on the placed A0 database, and not for B1, whose placed database is the ECO'd B0 layout that CI does not build.
+- CI runs `signoff run --early` for A0 and B0 on the placed A0 database, and not for B1 or C0, whose placed databases are the ECO'd layouts that CI does not build.
+- C0's worst paths, the tag loop (+5.5 ps) and the core reset synchronizer to `host_tx_data` (+5.0 ps), have every logic cell at SLVT, so a grade faster than 833 ps needs sizing, buffering or an RTL change there (run 26).
