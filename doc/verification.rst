@@ -89,7 +89,7 @@ The figures are from commit ``1250043`` unless the row says otherwise.
      - equiv PASS, slack PASS with setup +5.0 ps and hold +5.8 ps (run 26)
      - ``make c0-round-check C0_ROUND=1``
    * - the whole sign-off of C0 at 833 ps and its own checks, with the change count
-     - SIGNOFF PASS, 29 checks, and every own check passes, the B1 testbench among them at 833 ps (run 26)
+     - SIGNOFF PASS, 29 checks, and every own check passes (run 26)
      - ``make c0-signoff``
    * - Murphi models
      - both pass, and each of 19 seeded faults is caught
