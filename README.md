@@ -12,7 +12,7 @@ A0: `make signoff` gave SIGNOFF PASS (28 checks) and every own check passed on t
 B0: one timing ECO round on a copy of that database swapped 1,017 cells to SLVT, and its whole sign-off gave SIGNOFF PASS (29 checks, equivalence to the frozen RTL and the frozen outline and pins among them) with every own check passing (run 16).
 B1: a functional ECO on a copy of the B0 database adds a clear of the error counters by an AXI write (114 cells, nothing moved), and its whole sign-off gave SIGNOFF PASS (29 checks, equivalence to the patched RTL and the frozen outline, pins, placement and clock tree among them) with every own check passing (run 19).
 C0: one timing ECO round on a copy of the B1 database swapped 1,821 cells to SLVT, and its whole sign-off gave SIGNOFF PASS (29 checks, equivalence to the B1 RTL and the frozen outline, pins, placement and clock tree among them) with every own check passing (run 26, after the read of run 25).
-All three: `make signoff` in a clean checkout of commit `9cb189e` built A0, B0 and B1 from synthesis in 4 h 40 min, gave SIGNOFF PASS for each with every own check passing, and repeated the layouts and figures of runs 15, 16 and 19 (run 23).
+All four: `make signoff` in a clean checkout of commit `e4e3720`, advanced during A0's routing to `4d996f1` for a make fix of the C0 change count, built A0, B0, B1 and C0 from synthesis in 4 h 19 min with each sign-off beside the next ECO, gave SIGNOFF PASS for each with every own check passing, and repeated the layouts and figures of runs 15, 16, 19 and 26 (run 27). The same command for three revisions took 4 h 40 min (run 23).
 The layout figures of A0 come from the netlist of commit `afc126b` and the scripts of commit `1089a32`, those of B0 from the ECO scripts and configuration of commit `bb5996c`, those of B1 from commit `7035de9`, and those of C0 from commit `e7d108d`. The function figures come from the testbench at the commit of this README, with eco/b1/bench.patch for B1.
 
 | Target | Specification | A0 | B0 | B1 | C0 | Run |
