@@ -299,5 +299,15 @@ Instances count standard cells without tap cells and macros.
      - 0 (deck and router)
      - 81,064 (A0, B0), 81,178 (B1, C0)
      - 11,170 (A0, B0), 11,182 (B1, C0)
+   * - :doc:`28-release-1.2`
+     - ``f37c95d``
+     - ``signoff run --release`` of A0, B0, B1 and C0: SIGNOFF PASS for each
+     - +4.6 (A0), +6.4 (B0), +6.3 (B1), +5.0 (C0 at 833 ps)
+     - 0
+     - +5.8 (FF, every mode)
+     - 0
+     - 0 (deck and router)
+     - 81,064 (A0, B0), 81,178 (B1, C0)
+     - 11,170 (A0, B0), 11,182 (B1, C0)
 
 The B0 rounds have a table of their own in :doc:`b0-rounds`, and the C0 rounds in :doc:`c0-rounds`.

@@ -13,7 +13,7 @@ B0: one timing ECO round on a copy of that database swapped 1,017 cells to SLVT,
 B1: a functional ECO on a copy of the B0 database adds a clear of the error counters by an AXI write (114 cells, nothing moved), and its whole sign-off gave SIGNOFF PASS (29 checks, equivalence to the patched RTL and the frozen outline, pins, placement and clock tree among them) with every own check passing (run 19).
 C0: one timing ECO round on a copy of the B1 database swapped 1,821 cells to SLVT, and its whole sign-off gave SIGNOFF PASS (29 checks, equivalence to the B1 RTL and the frozen outline, pins, placement and clock tree among them) with every own check passing (run 26, after the read of run 25).
 All four: `make signoff` in a clean checkout of commit `e4e3720`, advanced during A0's routing to `4d996f1` for a make fix of the C0 change count, built A0, B0, B1 and C0 from synthesis in 4 h 19 min with each sign-off beside the next ECO, gave SIGNOFF PASS for each with every own check passing, and repeated the layouts and figures of runs 15, 16, 19 and 26 (run 27). The same command for three revisions took 4 h 40 min (run 23).
-The layout figures of A0 come from the netlist of commit `afc126b` and the scripts of commit `1089a32`, those of B0 from the ECO scripts and configuration of commit `bb5996c`, those of B1 from commit `7035de9`, and those of C0 from commit `e7d108d`. The function figures come from the testbench at the commit of this README, with eco/b1/bench.patch for B1.
+The layout figures of A0 come from the netlist of commit `afc126b` and the scripts of commit `1089a32`, those of B0 from the ECO scripts and configuration of commit `bb5996c`, those of B1 from commit `7035de9`, and those of C0 from commit `e7d108d`. The function figures come from the testbench at the commit of this README, with eco/b1/bench.patch for B1 and C0.
 
 | Target | Specification | A0 | B0 | B1 | C0 | Run |
 |---|---|---|---|---|---|---|
@@ -86,6 +86,7 @@ Make `build/` a link to a cache folder before long runs, since a run rewrites it
 |---|---|---|
 | 1.0 | `556ad4a` | A0 at 926 ps and B0 at 889 ps, both signed off; `signoff run --release` gave SIGNOFF PASS for each (run 18) |
 | 1.1 | `7035de9` | A0 at 926 ps, B0 and B1 at 889 ps, all three signed off; B1 adds the counter clear; `signoff run --release` gave SIGNOFF PASS for each (run 20) |
+| 1.2 | `f37c95d` | A0 at 926 ps, B0 and B1 at 889 ps, C0 at 833 ps, all four signed off; C0 runs B1 at 1.2 GHz after 1,821 threshold swaps; `signoff run --release` gave SIGNOFF PASS for each (run 28) |
 
 ## Open
 
