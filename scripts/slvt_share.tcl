@@ -1,7 +1,7 @@
 # SLVT share of the standard cells
 
 source flow/lib/flow.tcl
-source flow/kerf_epc/setup.tcl
+source $block_flow/setup.tcl
 
 # stop with a verdict
 proc give_up {text} {

@@ -1,7 +1,7 @@
 # Constraints of one mode for hand-off
 
 source flow/lib/flow.tcl
-source flow/kerf_epc/setup.tcl
+source $block_flow/setup.tcl
 foreach name {SDC_DB SDC_MODE SDC_OUT} {
   if {![info exists ::env($name)]} {
     fail "$name is not set"

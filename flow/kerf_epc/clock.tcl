@@ -33,8 +33,8 @@ clock_tree_synthesis \
   -root_buf $clock_buffer \
   -buf_list [list $clock_buffer] \
   -sink_clustering_enable \
-  -sink_clustering_size 20 \
-  -sink_clustering_max_diameter 40 \
+  -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter \
   -repair_clock_nets \
   -apply_ndr none
 step "clock tree built"
@@ -233,7 +233,7 @@ set all_mean [mean_arrival [all_registers -clock_pins]]
 set axi_mean [mean_arrival [all_registers -clock clk_axi -clock_pins]]
 set gate_location [$axi_gate getLocation]
 set padding 0
-while {$all_mean - $axi_mean > 12.0 && $padding < 20} {
+while {$all_mean - $axi_mean > $axi_balance_ps && $padding < 20} {
   incr padding
   insert_buffer -buffer_cell $clock_buffer \
     -load_pins [get_pins -of_objects [get_cells [$axi_gate getName]] -filter "name == CLK"] \

@@ -48,6 +48,7 @@ set tap_distance 25
 # power grid
 set supply_pin_layers {M9}
 set supply_layers {M1 M2 M5 M6 M7 M8 M9}
+set extra_straps {}
 
 # routing
 # M8 and M9 carry only the supply, so signals and the clock stop at M7.
@@ -60,6 +61,12 @@ set layer_adjustment 0.25
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_ASAP7_75t_SL *_ASAP7_75t_R}
 set place_density 0.60
 set detail_displacement 30
+
+# clock tree
+# The AXI gate is padded until its registers are within half a buffer of the mean arrival.
+set clock_cluster_size 20
+set clock_cluster_diameter 40
+set axi_balance_ps 12.0
 
 # scan
 set scan_chains 16

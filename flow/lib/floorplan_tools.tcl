@@ -174,3 +174,19 @@ proc place_cells_in_row {insts x y room_um} {
     set position [expr {$position + $width + $site_width}]
   }
 }
+
+# standard-cell and macro area of the netlist in um2
+proc cell_and_macro_area {} {
+  set cell_area 0.0
+  set macro_area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } else {
+      set cell_area [expr {$cell_area + $area}]
+    }
+  }
+  return [list $cell_area $macro_area]
+}

@@ -1,7 +1,7 @@
 # Clock tree stage
 
 source flow/lib/flow.tcl
-source flow/kerf_epc/setup.tcl
+source $block_flow/setup.tcl
 set_thread_count $threads
 
 # load the placement
@@ -11,7 +11,7 @@ set_routing_and_cells
 set reports [report_dir cts]
 
 # build the tree
-source flow/kerf_epc/clock.tcl
+source $block_flow/clock.tcl
 
 # propagate the clocks and move the port budgets to the mean arrival
 # The SDC is read again after the tree, so that its reference pins follow the built tree.

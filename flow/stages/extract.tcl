@@ -1,7 +1,7 @@
 # Extraction of a saved database
 
 source flow/lib/flow.tcl
-source flow/kerf_epc/setup.tcl
+source $block_flow/setup.tcl
 set_thread_count $threads
 
 # read the database only

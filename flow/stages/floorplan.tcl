@@ -1,7 +1,7 @@
 # Floorplan stage
 
 source flow/lib/flow.tcl
-source flow/kerf_epc/setup.tcl
+source $block_flow/setup.tcl
 set_thread_count $threads
 
 # read the netlist
@@ -17,7 +17,7 @@ read_constraints_checked func
 step "read $netlist"
 
 # lay out the block
-source flow/kerf_epc/floorplan.tcl
+source $block_flow/floorplan.tcl
 step "floorplan built"
 
 # check macros and supplies

@@ -1,7 +1,7 @@
 # Placement stage
 
 source flow/lib/flow.tcl
-source flow/kerf_epc/setup.tcl
+source $block_flow/setup.tcl
 set_thread_count $threads
 set global_only [expr {[info exists ::env(PLACE_GLOBAL_ONLY)] && $::env(PLACE_GLOBAL_ONLY)}]
 

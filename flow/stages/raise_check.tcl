@@ -1,7 +1,7 @@
 # B0 sizing check on the placement
 
 source flow/lib/flow.tcl
-source flow/kerf_epc/setup.tcl
+source $block_flow/setup.tcl
 set_thread_count $threads
 
 # load the placed design at the B0 period

@@ -1,7 +1,7 @@
 # B0 headroom on the routed layout
 
 source flow/lib/flow.tcl
-source flow/kerf_epc/setup.tcl
+source $block_flow/setup.tcl
 set_thread_count $threads
 
 # load the final database with its extracted wires

@@ -1,7 +1,7 @@
 # Routed repair stage
 
 source flow/lib/flow.tcl
-source flow/kerf_epc/setup.tcl
+source $block_flow/setup.tcl
 set_thread_count $threads
 
 # load the routed database

@@ -1,7 +1,7 @@
 # Routing stage
 
 source flow/lib/flow.tcl
-source flow/kerf_epc/setup.tcl
+source $block_flow/setup.tcl
 set_thread_count $threads
 
 # load the clock tree, or the saved global routes to route in detail again

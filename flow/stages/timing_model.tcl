@@ -1,7 +1,7 @@
 # Timing model of the block at one corner
 
 source flow/lib/flow.tcl
-source flow/kerf_epc/setup.tcl
+source $block_flow/setup.tcl
 set_thread_count $threads
 
 # pick the corner

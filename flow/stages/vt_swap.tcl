@@ -1,7 +1,7 @@
 # Threshold swap stage
 
 source flow/lib/flow.tcl
-source flow/kerf_epc/setup.tcl
+source $block_flow/setup.tcl
 set_thread_count $threads
 
 # load the repaired database and its extracted wires

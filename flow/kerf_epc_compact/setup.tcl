@@ -1,0 +1,38 @@
+# Kerf-EPC compact derivative settings
+
+# start from the block's settings
+source flow/kerf_epc/setup.tcl
+
+# design and files
+# The derivative implements the B1 function, whose netlist and folder make passes in.
+set netlist build/b1/synth/$design.v
+if {[info exists ::env(NETLIST)]} {
+  set netlist $::env(NETLIST)
+}
+set sdc_files {constraints/kerf_epc_b0.sdc}
+set die_limits_file signoff/kerf_epc_compact.limits.toml
+
+# timing
+# The derivative runs at the switch core clock alone, so both report periods are 889 ps.
+set period_ps 889
+set raise_period_ps 889
+set ::env(CLK_PERIOD_PS) $period_ps
+
+# floorplan
+# The outline comes from the die limit, not from a utilization target. The host pins keep two
+# halos clear of each data-buffer pair, as in A0.
+set target_utilization {}
+set host_pin_margin [expr {2 * $macro_halo}]
+
+# power grid
+# Extra M5 straps halve the pitch over the west and east thirds, where the tag banks, the data
+# buffer and the cells beside them draw the most current per strap. The middle third keeps the
+# A0 pitch, because the crossbars route through it on M5.
+set extra_strap_band 0.34
+
+# placement
+set place_density 0.73
+
+# clock tree
+set clock_cluster_size 16
+set clock_cluster_diameter 30
