@@ -60,39 +60,7 @@ proc read_one_corner {database corner spef_dir} {
   set ::clock_tree_built 1
 }
 
-# the kind of a path's start or end
-proc pin_kind {pin} {
-  if {[get_property $pin is_port]} {
-    return port
-  }
-  set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
-  if {[$master isBlock]} {
-    return macro
-  }
-  return register
-}
-
-# the group of a path, by the kinds of its start and end
-proc path_group {path} {
-  set start [pin_kind [get_property $path startpoint]]
-  set end [pin_kind [get_property $path endpoint]]
-  if {$start eq "port" && $end eq "port"} {
-    return "input to output"
-  }
-  if {$start eq "port"} {
-    return [expr {$end eq "macro" ? "input to macro" : "input to register"}]
-  }
-  if {$end eq "port"} {
-    return [expr {$start eq "macro" ? "macro to output" : "register to output"}]
-  }
-  if {$end eq "macro"} {
-    return "into macros"
-  }
-  if {$start eq "macro"} {
-    return "out of macros"
-  }
-  return "register to register"
-}
+# path groups in report order
 set path_groups {"input to register" "register to output" "register to register" "into macros" "out of macros" "input to output" "input to macro" "macro to output"}
 
 # the SLVT twin of an LVT logic cell, or NULL

@@ -259,3 +259,83 @@ proc report_worst_paths {dir label {endpoints 2000}} {
   close $handle
   step "timing $label: [llength $rows] distinct paths in $dir/worst_paths_$label.txt"
 }
+
+# the kind of a path's start or end
+proc pin_kind {pin} {
+  if {[get_property $pin is_port]} {
+    return port
+  }
+  set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
+  if {[$master isBlock]} {
+    return macro
+  }
+  return register
+}
+
+# the group of a path
+proc path_group {path} {
+  set start [pin_kind [get_property $path startpoint]]
+  set end [pin_kind [get_property $path endpoint]]
+  if {$start eq "port" && $end eq "port"} {
+    return "input to output"
+  }
+  if {$start eq "port"} {
+    return [expr {$end eq "macro" ? "input to macro" : "input to register"}]
+  }
+  if {$end eq "port"} {
+    return [expr {$start eq "macro" ? "macro to output" : "register to output"}]
+  }
+  if {$end eq "macro"} {
+    return "into macros"
+  }
+  if {$start eq "macro"} {
+    return "out of macros"
+  }
+  return "register to register"
+}
+
+# sort the worst path of each endpoint within a window into its group, and write the table
+proc report_path_groups {reports label window_ps} {
+  set groups {"input to register" "register to output" "register to register" "into macros" "out of macros" "input to output" "input to macro" "macro to output"}
+  foreach group $groups {
+    dict set worst $group ""
+    dict set tns $group 0.0
+    dict set failing $group 0
+    dict set near $group 0
+  }
+  set paths [find_timing_paths -path_delay max -slack_max $window_ps -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack]
+  step "[llength $paths] endpoints within $window_ps ps at $label ps"
+  set failing_lines {}
+  foreach path $paths {
+    set group [path_group $path]
+    set slack [get_property $path slack]
+    dict incr near $group
+    if {[dict get $worst $group] eq "" || $slack < [dict get $worst $group]} {
+      dict set worst $group $slack
+    }
+    if {$slack < 0} {
+      dict set tns $group [expr {[dict get $tns $group] + $slack}]
+      dict incr failing $group
+      lappend failing_lines [format "%8.1f  %-20s  %s -> %s" $slack $group \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+  }
+
+  # write the table
+  set handle [open $reports/groups_$label.txt w]
+  set header [format "%-22s %10s %10s %8s %8s" group worst_ps tns_ps failing "<${window_ps}ps"]
+  puts $handle $header
+  puts $header
+  foreach group $groups {
+    set value [dict get $worst $group]
+    set worst_text [expr {$value eq "" ? ">$window_ps" : [format %.1f $value]}]
+    set line [format "%-22s %10s %10.1f %8d %8d" $group $worst_text [dict get $tns $group] \
+      [dict get $failing $group] [dict get $near $group]]
+    puts $handle $line
+    puts $line
+  }
+  puts $handle ""
+  puts $handle "failing endpoints, worst path each:"
+  puts $handle [join $failing_lines \n]
+  close $handle
+}
