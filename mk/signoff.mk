@@ -10,11 +10,13 @@ HANDOFF_VIEWS := $(DESIGN).gds $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.l
 # write this run's figures to runs/signoff.csv with RECORD=1
 SIGNOFF_RECORD := $(if $(RECORD),--record,)
 
-# sign-off of every revision from a clean checkout
-# A0 is built first. Then each revision's whole sign-off runs beside the next revision's ECO, one
-# sign-off at a time: A0 beside the B0 round, B0 beside the B1 ECO, and B1 beside the C0 rounds.
-# Every sign-off runs even where one before it failed, so that one run shows every miss.
-signoff: $(FINAL_DB) $(TIMING_MODELS)
+# sign-off of every revision and of the compact derivative from a clean checkout
+# The script builds A0 and, beside it, the B1 netlist and the compact flow. Then each revision's
+# whole sign-off runs beside the next revision's ECO, one sign-off at a time: A0 beside the B0
+# round, B0 beside the B1 ECO, and B1 beside the C0 rounds. The compact sign-off runs when its flow
+# ends, so no more than two flows or sign-offs run at once. Every sign-off runs even where one
+# before it failed, so that one run shows every miss.
+signoff:
 	BUILD=$(BUILD) DESIGN=$(DESIGN) THREADS=$(THREADS) RECORD=$(RECORD) bash scripts/signoff_revisions.sh
 
 # the command and the project's own checks on the A0 layout
@@ -31,20 +33,23 @@ a0-signoff:
 	if [[ "$$verdict" != "SIGNOFF PASS"* || "$$own" != 0 ]]; then echo "a0: FAIL"; exit 1; fi; \
 	echo "a0: PASS, with every own check"
 
-# collect the views of the four revisions for chip integration
+# collect the views of the four revisions and the compact derivative for chip integration
 # B0's views come from its last round, which make b0 builds after the A0 sign-off, B1's from the
-# ECO that make b1 runs on it, and C0's from its last round on B1.
+# ECO that make b1 runs on it, C0's from its last round on B1, and the compact derivative's from
+# the flow that make compact-build runs on the B1 netlist.
 handoff: $(FINAL_DB) $(TIMING_MODELS)
 	@test -f $(B0_FINAL_DB) || { echo "handoff: no B0 database $(B0_FINAL_DB), run make b0 first"; exit 1; }
 	@test -f $(B1_FINAL_DB) || { echo "handoff: no B1 database $(B1_FINAL_DB), run make b1 first"; exit 1; }
 	@test -f $(C0_FINAL_DB) || { echo "handoff: no C0 database $(C0_FINAL_DB), run make c0 first"; exit 1; }
+	@test -f $(COMPACT_FINAL_DB) || { echo "handoff: no compact database $(COMPACT_FINAL_DB), run make compact first"; exit 1; }
 	$(call collect_views,$(PNR_DIR)/final,$(HANDOFF_DIR)/a0,)
 	$(call collect_views,$(B0_DIR)/round$(B0_LAST)/final,$(HANDOFF_DIR)/b0,$(B0_ENV))
 	$(call collect_views,$(B1_DIR)/final,$(HANDOFF_DIR)/b1,$(B0_ENV))
 	$(call collect_views,$(C0_DIR)/round$(C0_LAST)/final,$(HANDOFF_DIR)/c0,$(C0_ENV))
-	@echo "handoff: views of A0, B0, B1 and C0 in $(HANDOFF_DIR)"
+	$(call collect_views,$(COMPACT_DIR)/final,$(HANDOFF_DIR)/compact,$(COMPACT_ENV))
+	@echo "handoff: views of A0, B0, B1, C0 and the compact derivative in $(HANDOFF_DIR)"
 
-# copy a revision's views and write the constraints of each mode
+# copy one layout's views and write the constraints of each mode
 define collect_views
 	rm -rf $(2)
 	mkdir -p $(2)
