@@ -212,3 +212,60 @@ The B1 bench runs its clear checks in ``test=counters`` of the patched testbench
      - The clear section says that the AXI slave keeps working during a core reset alone, and a counter write then has no visible effect.
      - ``test=counters``, the same clears inside a core reset as for CR-10
      - passes (run 19)
+
+Review of the compact derivative
+--------------------------------
+
+The compact derivative keeps B1's function and changes only the layout, so its outline, power grid, clock tree and margins were reviewed from the requirements and Specification, Compact derivative, with each case worked by hand.
+The status is that of the floorplan, placement and clock-tree reads of run 29.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 18 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - CD-1
+     - A tree at 55 ps of clock-pin slew at TT reads about 84 to 87 ps at SS, because the kit's BUFx4 has about 1.5 times its TT slew at SS.
+       A bar of 60 ps at every corner would fail every revision.
+     - medium
+     - The bar is clock-pin slew at the typical corner, 60 ps for this kit, and no other corner has one, because the constraints set no clock-path slew limit.
+       The compact tree still aims at 55 ps at TT.
+     - the ``clocks`` check of the compact sign-off, and ``scripts/clock_report.tcl`` at SS and FF (``make compact-signoff``), which reads any clock-path limit from the constraints
+     - open until the compact sign-off runs
+   * - CD-2
+     - The area outside the macros falls from A0's 24,648 um2 to 19,517.4 um2, 21% and not 15%, because the macros do not shrink.
+       The cell current density rises by about 26%, so B1's 2.35% on VSS would read about 2.95% on A0's grid, and M3 usage would rise from 57% to about 72%.
+     - high
+     - M5 straps are added midway between the core straps over the west and east bands, four in each, and the grid is sized for about 2.6% on each rail.
+       The middle third, where the crossbars route on M5, gets none.
+       Congestion is judged on the area outside the macros.
+     - the ``ir`` check of the first routed pass and of the compact sign-off, on each rail, and the usage by layer in ``make compact-read``
+     - placement read (run 29): M3 at 60%, total 38.7%, no overflow; estimate on the clock-tree database 1.92% on VDD and 2.18% on VSS once scaled to sign-off; open until the first routed pass and the compact sign-off run
+   * - CD-3
+     - The compact core of 27,708.1 um2 holds 8,951.6 um2 of cells and 8,190.7 um2 of macros, 61.9%.
+       A floorplan check that holds every level to 52% fails every compact floorplan, or has to be relaxed.
+     - medium
+     - The 52% start belongs to A0 and the ECO revisions on its layout.
+       The compact utilization follows from the largest die within the limit and is derived in Specification, Compact derivative.
+     - the floorplan check on the compact floorplan, held to the derivative's own figure, and the ``die_area_um2`` goal of the compact sign-off
+     - outline settled by the floorplan run of commit ``dc68a98``, at 61.9%; the floorplan check on it and the compact sign-off have yet to run
+   * - CD-4
+     - A core of 131.9 x 210.8 um with margins of 2.16 um gives a die of 136.22 x 215.12 um, 29,304 um2, over the limit of 29,296 um2.
+     - medium
+     - The floorplan script derives the die from the limit, as the largest die within 29,296 um2 at 1.6:1 on A0's core grids, and the core from the die.
+       Specification, Compact derivative gives both from the floorplan run.
+     - the ``die_area_um2`` goal of the compact sign-off, and the outline and aspect checks of the floorplan check
+     - outline settled by the floorplan run of commit ``dc68a98``, with a die of 135.216 x 216.000 um, 29,206.7 um2; the goal is open until the compact sign-off runs
+   * - CD-5
+     - The slot-decode margin at 889 ps was quoted from A0 as 435 ps, while 444.5 ps less 27.78 ps of setup uncertainty is 416.7 ps.
+     - low
+     - No change.
+       The 435 ps is 444.5 ps less the ingress register's setup, and Specification, Main margins takes the uncertainty, the derate and the port-register offset out separately.
+       B1 meets every fabric input path at 889 ps (run 19).
+     - the fabric input paths at 889 ps in ``make compact-read``, and ``input_setup`` in the compact sign-off
+     - placement read (run 29): worst fabric input path -0.3 ps at ideal clocks, the only other miss a tag-loop path at -0.3 ps; open until the compact sign-off runs

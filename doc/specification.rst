@@ -299,7 +299,7 @@ Clocks and modes
    * - Clock
      - Source
      - A0
-     - B0 and B1
+     - B0, B1 and compact
      - C0
      - Modes
    * - ``clk``
@@ -482,7 +482,8 @@ Floorplan
 ---------
 
 The outline is 1.6 times as tall as it is wide, with the long edges facing west and east.
-Utilization counts cells and macros over the core area and is 52% at floorplan.
+Utilization counts cells and macros over the core area.
+It is 52% at floorplan for A0 and for the ECO revisions built on its layout, B0, B1 and C0, while the compact derivative has a figure of its own.
 The first estimate of about 7,000 um2 of standard cells gives 7,000 + 8,190 = 15,190 um2, and a core of 15,190 / 0.52 = 29,210 um2.
 At 1.6:1 that is about 135 um wide and 216 um tall.
 The macros then take 28% of the core, and the standard cells fill about a third of the rest, which leaves room for the crossbars.
@@ -654,6 +655,173 @@ Each round may add, move, resize or swap at most 3% of B1's 81,178 standard cell
 No round touches a clock-tree cell, clock gate or scan connection, and SLVT stays at or under 32% of the cells.
 A swap that would take a cell's outputs under 10 ps of hold slack at FF in any mode is not made.
 Each round is proved equivalent to the B1 RTL as synthesized, and timed in every mode at SS and FF with hold judged one corner at a time, since a session with both corners loaded gives ``clk_axi`` a latency that mixes them.
+
+Compact derivative
+------------------
+
+The switch carries sixteen of these blocks, so every square micron of the block is paid for sixteen times.
+The compact derivative is the B1 function in an outline about 15% smaller than A0's, at the switch core clock of 1.125 GHz.
+
+.. list-table:: What the compact derivative is built from
+   :header-rows: 1
+
+   * - Item
+     - Source
+   * - RTL
+     - the frozen RTL with B1's counter-clear patch, ``TAGS`` = 768
+   * - macros
+     - all ten, at full size
+   * - netlist
+     - B1's, from the project's synthesis script
+   * - bench
+     - B1's
+   * - constraints
+     - the B0 constraints at 889 ps, in func, shift and capture
+   * - layout
+     - its own, from floorplan to GDS
+
+It is a new implementation from the netlist and not an ECO, so its sign-off holds it to no earlier database and its configuration has no frozen table.
+A0, B0, B1 and C0 keep their layouts and their sign-offs unchanged.
+
+Outline
+~~~~~~~
+
+The floorplan script does not start from a utilization target.
+It reads the specification's die limit of 29,296 um2 and takes the largest die within it at 1.6:1.
+The core steps on A0's grids of 0.432 um in width and 2.16 um in height, and the die adds A0's pin margin of 2.16 um on each side.
+
+.. list-table:: Compact outline (floorplan run of commit ``dc68a98``)
+   :header-rows: 1
+
+   * -
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - die
+     - 135.216
+     - 216.000
+     - 29,206.7
+   * - core
+     - 130.896
+     - 211.680
+     - 27,708.1
+   * - core outside the macros
+     - 
+     - 
+     - 19,517.4
+
+The area outside the macros is 21% less than A0's 24,648 um2, more than the outline's 15%, because the 8,190.7 um2 of macros do not shrink.
+With the 8,951.6 um2 of cells that synthesis gives, utilization at floorplan is 61.9%, the derivative's own figure, against A0's 52%.
+Once placed and repaired, the cells should fill about 69% of the core, judging by A0's 11,029 um2 of cells after repair (run 08 in runs/).
+
+Pins
+~~~~
+
+Every pin keeps its A0 edge, layer and order, so the chip top changes only the pin positions, which scale with the edges.
+The spans run along each edge from the die's south-west corner and come from the floorplan run of commit ``dc68a98``.
+
+.. list-table:: Compact pins
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layers
+     - Span (um)
+     - Pitch (um)
+   * - west
+     - 1,027 fabric ingress
+     - M4, M6
+     - 3.16 to 121.68
+     - 0.115
+   * - west
+     - 6 credit return
+     - M4, M6
+     - 121.68 to 125.68
+     - 0.667
+   * - east
+     - 1,027 host egress
+     - M4, M6
+     - 52.96 to 163.04
+     - 0.107
+   * - north
+     - 41 lookup
+     - M5, M7
+     - 25.86 to 49.52
+     - 0.577
+   * - south
+     - ``clk``
+     - M7
+     - 2.16 to 3.16
+     - 
+   * - south
+     - 143 AXI, reset, test, scan and ``clk_half_en``
+     - M5, M7
+     - 4.16 to 49.52
+     - 0.317
+
+The host row spans 110.08 um, against 120 um in A0.
+That is the core height less both data-buffer pairs and a clearance of two macro halos at each end of the row.
+
+Macros
+~~~~~~
+
+The macros keep A0's arrangement, and their positions follow the core.
+The tag group stands in the north-west corner, MY, with its 5 um channel.
+The data-buffer pairs stand in the north-east and south-east corners, R0, with the 15 um channel and the outer macro flush with the east edge.
+The header queue stands in the center.
+The allocator and the lookup pipeline have 27.7 um of north edge between the tag group and the north-east pair, against 40.2 um in A0.
+
+Power grid
+~~~~~~~~~~
+
+The grid is A0's, with M5 straps added over a west band and an east band, each 34% of the core width.
+Each added strap lies midway between two of the core's M5 straps, and the floorplan run of commit ``dc68a98`` placed four in each band.
+The middle third keeps A0's pitch, because the crossbars route through it on M5.
+
+The same cell power on 21% less area raises the cell current density by about 26%.
+B1 reads 1.94% on VDD and 2.35% on VSS (run 19 in runs/), which on A0's grid would become about 2.4% and 2.95% against the limit of 3%, with no room left for the tree and the repair.
+The grid is therefore sized for about 2.6% on each rail.
+The estimate made before the first route and the drop read on the first routed pass are recorded as runs in runs/.
+
+Clock tree
+~~~~~~~~~~
+
+The tree comes from A0's builder with A0's structure, and its root stays at the south-west corner.
+The targets of Clock tree apply unchanged.
+Clusters hold at most 16 sinks within 30 um, against 20 sinks within 40 um in A0, so that each leaf buffer drives less load.
+
+Every revision reads 59.9 ps of clock-pin slew at TT against the bar of 60 ps, and port registers up to 28.5 ps from the mean arrival against 30 ps (runs 15, 19 and 26 in runs/).
+The compact tree aims at 55 ps and 25 ps, while the checks stay at 60 ps and 30 ps.
+The slew bar applies at the typical corner only, because the constraints set no clock-path slew limit.
+
+Placement and closure
+~~~~~~~~~~~~~~~~~~~~~
+
+Global placement runs at a target density of 0.73, against 0.60 in A0.
+On the compact core the placer reports 66.7% utilization of the area it places on (placement of commit ``dc68a98``), against 50.8% in A0's placement.
+
+Closure follows A0.
+The flow repairs after placement and after the clock tree, repairs the routed block in ECO rounds on its extracted wires, and then swaps the last misses from LVT to SLVT.
+SLVT stays within the cap of 32%, and the project's SLVT check holds it to A0's plan of 20%.
+
+Building it
+~~~~~~~~~~~
+
+You build and sign off the derivative with the targets below.
+
+.. list-table:: Compact targets
+   :header-rows: 1
+
+   * - Target
+     - What it does
+   * - ``make compact``
+     - builds the derivative from B1's netlist to its views and then runs ``make compact-signoff``
+   * - ``make compact-read``
+     - reads the placed design at global route, before the clock tree, with usage by layer, placed utilization and setup at 889 ps
+   * - ``make compact-signoff``
+     - runs the sign-off of signoff/kerf_epc_compact.toml and the project's own checks on the compact layout
+
+The layout, GDS, netlist and Liberty views at SS and FF go to build/compact/final, and the views for chip integration go to build/handoff/compact.
 
 Tag pool size
 -------------
