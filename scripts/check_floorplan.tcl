@@ -1,6 +1,7 @@
 # Floorplan and scan check
 
-source flow/kerf_epc/setup.tcl
+source flow/lib/flow.tcl
+source $block_flow/setup.tcl
 
 proc microns {dbu} {
   return [format %.3f [ord::dbu_to_microns $dbu]]
@@ -60,13 +61,24 @@ proc collect_facts {file} {
   lappend facts [list core {*}[box_microns [$block getCoreArea]]]
 
   # utilization of cells, taps and macros over the core
-  set area 0
+  set areas [dict create cell 0.0 tap 0.0 macro 0.0]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    set kind cell
+    if {[$master isBlock]} {
+      set kind macro
+    } elseif {[$master getName] eq $::tap_cell} {
+      set kind tap
+    }
+    dict set areas $kind [expr {[dict get $areas $kind] + double([$master getWidth]) * [$master getHeight]}]
   }
+  set area [tcl::mathop::+ {*}[dict values $areas]]
   set core [$block getCoreArea]
   lappend facts [list utilization_pct [format %.1f [expr {100 * $area / ([$core dx] * double([$core dy]))}]]]
+  set dbu_per_um2 [expr {double([[ord::get_db_tech] getDbUnitsPerMicron]) ** 2}]
+  dict for {kind kind_area} $areas {
+    lappend facts [list ${kind}_area_um2 [format %.1f [expr {$kind_area / $dbu_per_um2}]]]
+  }
 
   # ports and their sides
   set die [$block getDieArea]
@@ -230,6 +242,25 @@ proc macro_fact {facts pattern} {
   return {}
 }
 
+# the smallest die_area_um2 goal of a limits file, or nothing
+proc die_limit {file} {
+  set limit {}
+  set figure {}
+  set handle [open $file]
+  foreach line [split [read $handle] \n] {
+    set line [string trim $line]
+    if {[string match {\[*} $line]} {
+      set figure {}
+    }
+    regexp {^figure\s*=\s*"([^"]*)"} $line -> figure
+    if {$figure eq "die_area_um2" && [regexp {^max\s*=\s*([0-9.]+)} $line -> value]} {
+      set limit [expr {$limit eq {} ? $value : min($limit, $value)}]
+    }
+  }
+  close $handle
+  return $limit
+}
+
 # read the facts from FLOORPLAN_FACTS, or collect them from the database FLOORPLAN_DB
 if {[info exists ::env(FLOORPLAN_FACTS)]} {
   set facts [read_facts $::env(FLOORPLAN_FACTS)]
@@ -253,17 +284,66 @@ lassign [lindex [facts_of $facts core] 0] core_left core_bottom core_right core_
 set core_width [expr {$core_right - $core_left}]
 set core_height [expr {$core_top - $core_bottom}]
 set site 0.054
-puts "check_floorplan: stage $stage, core $core_width x $core_height um"
+puts [format "check_floorplan: stage %s, core %.3f x %.3f um" $stage $core_width $core_height]
 
 # outline
+# A level sized from a die limit, such as the compact derivative, takes the largest die within it at
+# the aspect ratio and has no utilization target. It is held to the limit, and its utilization to
+# the netlist's cells and macros over its core.
 puts "outline"
-set aspect [expr {$core_height / $core_width}]
-check aspect [expr {abs($aspect - $aspect_ratio) <= 0.02}] [format "height/width %.3f, target %.2f, tall, so the long edges face west and east" $aspect $aspect_ratio]
+set die_limited [info exists die_limits_file]
 set utilization [lindex [facts_of $facts utilization_pct] 0 0]
-if {$stage eq "floorplan"} {
-  check utilization [expr {abs($utilization - 100 * $target_utilization) <= 3.0}] \
-    [format "%.1f%% of the core, target %.0f%% within 3 points" $utilization [expr {100 * $target_utilization}]]
+if {!$die_limited} {
+  set aspect [expr {$core_height / $core_width}]
+  check aspect [expr {abs($aspect - $aspect_ratio) <= 0.02}] [format "height/width %.3f, target %.2f, tall, so the long edges face west and east" $aspect $aspect_ratio]
+  if {$stage eq "floorplan"} {
+    check utilization [expr {abs($utilization - 100 * $target_utilization) <= 3.0}] \
+      [format "%.1f%% of the core, target %.0f%% within 3 points" $utilization [expr {100 * $target_utilization}]]
+  }
 } else {
+  lassign [lindex [facts_of $facts die] 0] die_left die_bottom die_right die_top
+  set die_width [expr {$die_right - $die_left}]
+  set die_height [expr {$die_top - $die_bottom}]
+  set die_area [expr {$die_width * $die_height}]
+
+  # hold the die within one 2.16 um height step below the locked limit
+  # The floorplan steps the core height by 2.16 um, so a die further below the limit is not the
+  # largest that fits, and the derivative's utilization would rise with it.
+  set limit {}
+  if {[file readable $die_limits_file]} {
+    set limit [die_limit $die_limits_file]
+  }
+  if {$limit eq {}} {
+    check die_area 0 "no die_area_um2 limit read from $die_limits_file"
+  } else {
+    set floor [expr {$limit - 2.16 * $die_width}]
+    check die_area [expr {$die_area <= $limit && $die_area >= $floor}] \
+      [format "%.3f x %.3f um, %.1f um2, locked limit %.0f um2, floor %.1f um2" $die_width $die_height $die_area $limit $floor]
+  }
+
+  set aspect [expr {$die_height / $die_width}]
+  check aspect [expr {abs($aspect - $aspect_ratio) <= 0.01 * $aspect_ratio}] \
+    [format "die height/width %.3f, target %.2f within 1%%, tall, so the long edges face west and east" $aspect $aspect_ratio]
+
+  # compare the utilization with the netlist's own figure
+  # Taps and end caps, which the netlist lacks, take about 0.4 points of the core in either
+  # outline. The figure may therefore lie up to 0.6 points above the netlist's, and below it only
+  # by rounding.
+  if {$stage eq "floorplan"} {
+    set cell_area [lindex [facts_of $facts cell_area_um2] 0 0]
+    set macro_area [lindex [facts_of $facts macro_area_um2] 0 0]
+    set tap_area [lindex [facts_of $facts tap_area_um2] 0 0]
+    if {$cell_area eq {} || $macro_area eq {} || $tap_area eq {}} {
+      check utilization 0 "$utilization% of the core, but no cell, tap or macro area among the facts"
+    } else {
+      set netlist_utilization [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+      check utilization [expr {$utilization >= $netlist_utilization - 0.1 && $utilization <= $netlist_utilization + 0.6}] \
+        [format "%.1f%% of the core, %.1f%% from the netlist's %.1f um2 of cells and %.1f um2 of macros, taps %.1f um2, within +0.6 points" \
+          $utilization $netlist_utilization $cell_area $macro_area $tap_area]
+    }
+  }
+}
+if {$stage ne "floorplan"} {
   check utilization [expr {$utilization <= 75.0}] [format "%.1f%% of the core after placement, ceiling 75%%" $utilization]
 }
 
@@ -294,6 +374,26 @@ foreach macro [facts_of $facts macro] {
   }
 }
 set middle [expr {($core_bottom + $core_top) / 2}]
+
+# narrow the host row to the room between the data-buffer pairs
+# A level with a host pin margin spreads its host pins between the pairs, a margin clear of each,
+# which in a smaller core is less than A0's span.
+if {[info exists host_pin_margin]} {
+  set room [expr {$middle - $core_bottom}]
+  foreach macro [facts_of $facts macro] {
+    lassign $macro name master orientation left bottom right top
+    if {$master ne "fakeram7_64x256"} {
+      continue
+    }
+    if {$top <= $middle} {
+      set room [expr {min($room, $middle - $top)}]
+    } elseif {$bottom >= $middle} {
+      set room [expr {min($room, $bottom - $middle)}]
+    }
+  }
+  set host_pin_span [format %.3f [expr {2 * ($room - $host_pin_margin)}]]
+}
+
 set misplaced {}
 set counts [dict create]
 foreach port [facts_of $facts port] {
@@ -327,6 +427,59 @@ foreach port [facts_of $facts port] {
 }
 check port_sides [expr {[llength $misplaced] == 0}] \
   [detail "[llength [facts_of $facts port]] ports ([join [lmap {side count} $counts {set _ "$count $side"}] {, }])" $misplaced]
+
+# pin order and layer turns
+# A die-limited level keeps A0's order of pins along every edge, and the turns of their layers
+# within each row, so that the top changes only pin positions.
+if {$die_limited} {
+  set port_facts [dict create]
+  foreach port [facts_of $facts port] {
+    dict set port_facts [lindex $port 0] [lrange $port 1 end]
+  }
+  set names [lsort -dictionary [dict keys $port_facts]]
+  set host_data [lsearch -all -inline -glob $names host_tx_data*]
+  set half [expr {[llength $host_data] / 2}]
+  set pin_rows [list \
+    west {M4 M6} [lsearch -all -inline -glob $names fab_rx_*] \
+    west {M4 M6} [lsearch -all -inline -glob $names fab_crd_*] \
+    east {M4 M6} [concat [lrange $host_data 0 [expr {$half - 1}]] {host_tx_first host_tx_ready host_tx_valid} \
+      [lrange $host_data $half end]] \
+    north {M5 M7} [lsearch -all -inline -glob $names lkp_*] \
+    south {M7} {clk} \
+    south {M5 M7} [lsearch -all -inline -regexp $names {^(clk_half_en$|rst_|test_mode$|scan_|axi_)}]]
+  set out_of_order {}
+  set in_order 0
+  set previous [dict create]
+  foreach {side layers row} $pin_rows {
+    set index 0
+    foreach name $row {
+      set wanted [lindex $layers [expr {$index % [llength $layers]}]]
+      incr index
+      if {![dict exists $port_facts $name]} {
+        lappend out_of_order "$name has no pin"
+        continue
+      }
+      lassign [dict get $port_facts $name] edge layer x y
+      set along [expr {$side in {west east} ? $y : $x}]
+      if {$layer ne $wanted} {
+        lappend out_of_order "$name on $layer, wanted $wanted in turn"
+      } elseif {[dict exists $previous $side] && $along <= [lindex [dict get $previous $side] 1]} {
+        lappend out_of_order "$name at $along on the $side edge does not follow [lindex [dict get $previous $side] 0]"
+      } else {
+        incr in_order
+      }
+      dict set previous $side [list $name $along]
+    }
+  }
+  set in_rows [concat {*}[lmap {side layers row} $pin_rows {set row}]]
+  foreach name $names {
+    if {$name ni $in_rows} {
+      lappend out_of_order "$name is in no row"
+    }
+  }
+  check pin_order [expr {[llength $out_of_order] == 0 && $in_order == [dict size $port_facts]}] \
+    [detail "$in_order of [dict size $port_facts] ports in A0's order along their edges, layers in turn" $out_of_order]
+}
 
 # macros as planned
 # Positions are held to a site (x) or an M4 pitch (y) of the plan, where snapping to the grid
