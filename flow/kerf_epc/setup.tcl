@@ -60,6 +60,7 @@ set layer_adjustment 0.25
 # Repair uses LVT, the main flavor, and SLVT is left for later timing repair under its cap.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_ASAP7_75t_SL *_ASAP7_75t_R}
 set place_density 0.60
+set placement_padding {}
 set detail_displacement 30
 
 # clock tree

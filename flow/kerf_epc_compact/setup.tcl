@@ -31,7 +31,12 @@ set host_pin_margin [expr {2 * $macro_halo}]
 set extra_strap_band 0.34
 
 # placement
+# After the clock tree and its hold repair the fabric ingress column along the west edge and the
+# south-west corner overflowed on every layer (run 30), because the fabric pins stand 15% closer
+# than in A0 and the tree adds a tenth to the cell area. Padding the ingress and control register
+# cells by two sites on each side leaves that room in place.
 set place_density 0.73
+set placement_padding {u_fabric_ingress/* 2 u_control_registers/* 2}
 
 # clock tree
 set clock_cluster_size 16

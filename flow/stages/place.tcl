@@ -15,6 +15,12 @@ set reports [report_dir place]
 source flow/scan/scan_replace.tcl
 global_connect
 
+# pad the cells of crowded units
+# The padding reserves room beside them for the cells that the clock tree and hold repair add later.
+foreach {pattern sites} $placement_padding {
+  set_placement_padding -instances [get_cells $pattern] -left $sites -right $sites
+}
+
 # place globally
 # CI places without timing or routability, which is enough to judge the constraints, macros and
 # supplies in a few minutes.
