@@ -35,6 +35,7 @@ set target_utilization 0.52
 set aspect_ratio 1.6
 set die_margin 2.16
 set host_pin_span 120.0
+set south_pin_start 2.0
 set credit_pin_span 4.0
 set tag_channel 5.0
 set tag_stack_gap 2.16

@@ -24,6 +24,11 @@ set ::env(CLK_PERIOD_PS) $period_ps
 set target_utilization {}
 set host_pin_margin [expr {2 * $macro_halo}]
 
+# The south row starts 22 um east of the core's corner, clear of the fabric ingress column. Its
+# AXI, reset and test logic had stood in the south-west corner beside that column, where the
+# overflow after the clock tree peaked (run 30).
+set south_pin_start 22.0
+
 # power grid
 # Extra M5 straps halve the pitch over the west and east thirds, where the tag banks, the data
 # buffer and the cells beside them draw the most current per strap. The middle third keeps the
@@ -31,12 +36,15 @@ set host_pin_margin [expr {2 * $macro_halo}]
 set extra_strap_band 0.34
 
 # placement
-# After the clock tree and its hold repair the fabric ingress column along the west edge and the
-# south-west corner overflowed on every layer (run 30), because the fabric pins stand 15% closer
-# than in A0 and the tree adds a tenth to the cell area. Padding the ingress and control register
-# cells by two sites on each side leaves that room in place.
 set place_density 0.73
-set placement_padding {u_fabric_ingress/* 2 u_control_registers/* 2}
+
+# routing
+# After the clock tree the column within 24 um of the west edge overflowed on every layer (run 30),
+# where the fabric pins stand 15% closer than in A0 and the tree and its hold repair add a tenth
+# to the cell area. Padding the ingress cells at legalization lengthened the wires by 11% and
+# cost 200 ps (run 31). With 15% of each layer kept for detailed routing instead of A0's 25%, the
+# same database overflowed by 1,682 tracks after five iterations, all in the south-west corner.
+set layer_adjustment 0.15
 
 # clock tree
 set clock_cluster_size 16

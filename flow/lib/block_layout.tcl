@@ -78,7 +78,7 @@ place_pin_row [ports_matching {lkp_*}] north [expr {$tag_right + $macro_halo}] [
 # place the clock at the south-west corner and the rest on the south edge
 place_pin_row {clk} south $core_left [expr {$core_left + 1.0}] {M7}
 place_pin_row [ports_matching {clk_half_en rst_* test_mode scan_* axi_*}] south \
-  [expr {$core_left + 2.0}] [expr {$buffer_left - $macro_halo}] {M5 M7}
+  [expr {$core_left + $south_pin_start}] [expr {$buffer_left - $macro_halo}] {M5 M7}
 
 # block the channels for the global placer
 add_soft_blockage tag_channel [expr {$core_left + $bank_width}] $tag_bottom \
