@@ -4,6 +4,7 @@ Integration notes
 Kerf-EPC is placed once at each of the 16 host-facing edge ports of the switch.
 It ships in four revisions in the same outline and with the same pins: A0 with ``clk`` at 926 ps, B0 with ``clk`` at 889 ps, B1, which is B0 with a counter clear added by a functional ECO, and C0, which is B1 with ``clk`` at 833 ps.
 What follows applies to every revision, and where they differ the tables give each.
+A compact derivative of B1 in a smaller outline is under way and has a section of its own, Compact derivative.
 The ports and registers are defined in the Interface document, and the floorplan and margins in the Specification.
 
 Placement and pins
@@ -435,6 +436,54 @@ Round 1 swapped 1,821 LVT logic cells for their SLVT twins, so no cell moved and
 To use C0, the top must close ``clk`` at 833 ps with the C0 budgets above and the C0 timing views, and feed the block's M9 pins so that their own drop and the chip grid's stay within the chip's budget at the higher power.
 The block's worst setup slack at 833 ps is +5.0 ps, on the path from the core reset synchronizer to ``host_tx_data``, so the host egress output budget has that little margin inside the block.
 The sibling converter's lookup timing is unchanged in cycles.
+
+Compact derivative
+------------------
+
+The compact derivative has B1's function, registers, port budgets and timing constraints at 889 ps, in a die 15% smaller than A0's.
+It is a layout of its own, built from B1's netlist, so its clock tree, scan chains and timing views are its own, and software cannot tell it from B1.
+It is not signed off yet (README, Open), and the figures below are those of its floorplan.
+
+The die is 135.216 um wide and 216.000 um tall (29,206.7 um2), with the core 2.16 um inside it on every side.
+Each pin keeps its A0 edge, layer and order, and only the positions change.
+
+.. list-table:: Compact pin rows
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Span (um)
+     - Pitch (um)
+   * - west
+     - ``fab_rx_data[0]`` to ``fab_rx_valid``
+     - 3.16 to 121.68
+     - 0.115
+   * - west
+     - ``fab_crd_class`` to ``fab_crd_valid``
+     - 121.68 to 125.68
+     - 0.667
+   * - east
+     - ``host_tx_data[0]`` to ``host_tx_data[1023]``, the handshake in the middle
+     - 52.96 to 163.04
+     - 0.107
+   * - north
+     - ``lkp_req_tag[0]`` to ``lkp_rsp_valid``
+     - 25.86 to 49.52
+     - 0.577
+   * - south
+     - ``clk``
+     - 2.16 to 3.16
+     - 
+   * - south
+     - the AXI4-Lite ports, ``clk_half_en``, resets, test and scan
+     - 24.16 to 49.52
+     - 0.177
+
+The south row starts 22 um east of the core's corner, where A0's starts 2 um from it, so that the AXI and test logic stands clear of the fabric ingress.
+VDD and VSS each have 12 M9 straps, 1.6 um wide at a 10.8 um pitch from 2.15 um to 213.85 um, each VSS strap 0.4 um west of a VDD strap, with the first VSS strap at 7.36 um.
+
+To use the compact derivative instead of B1, the top must place the smaller outline, route to the new pin positions, feed the 12 straps of each rail, and close ``clk`` at 889 ps with the B1 port budgets and the compact derivative's own timing views, which ``make handoff`` writes to build/handoff/compact.
+Its insertion delay, power and IR drop are not measured yet, so the top's clock and grid must not be balanced against B1's figures.
 
 What was not checked
 --------------------

@@ -718,7 +718,7 @@ Pins
 ~~~~
 
 Every pin keeps its A0 edge, layer and order, so the chip top changes only the pin positions, which scale with the edges.
-The spans run along each edge from the die's south-west corner and come from the floorplan run of commit ``dc68a98``.
+The spans run along each edge from the die's south-west corner and come from the floorplan of commit ``cbc9269`` (run 32).
 
 .. list-table:: Compact pins
    :header-rows: 1
@@ -756,11 +756,13 @@ The spans run along each edge from the die's south-west corner and come from the
    * - south
      - 143 AXI, reset, test, scan and ``clk_half_en``
      - M5, M7
-     - 4.16 to 49.52
-     - 0.317
+     - 24.16 to 49.52
+     - 0.177
 
 The host row spans 110.08 um, against 120 um in A0.
 That is the core height less both data-buffer pairs and a clearance of two macro halos at each end of the row.
+The south row starts 22 um east of the core's corner, where A0's starts 2 um from it.
+After the clock tree, the first compact layout overflowed in the south-west corner, where the AXI, reset and test logic stood beside the fabric ingress column (runs 30 and 32), so the row moves clear of that column.
 
 Macros
 ~~~~~~
@@ -775,7 +777,7 @@ Power grid
 ~~~~~~~~~~
 
 The grid is A0's, with M5 straps added over a west band and an east band, each 34% of the core width.
-Each added strap lies midway between two of the core's M5 straps, and the floorplan run of commit ``dc68a98`` placed four in each band.
+Each added strap lies midway between two of the core's M5 straps, and the floorplan places four in each band.
 The middle third keeps A0's pitch, because the crossbars route through it on M5.
 
 The same cell power on 21% less area raises the cell current density by about 26%.
@@ -798,6 +800,7 @@ Placement and closure
 ~~~~~~~~~~~~~~~~~~~~~
 
 Global placement runs at a target density of 0.73, against 0.60 in A0.
+The global router keeps 15% of each layer's tracks for detailed routing, against 25% in A0, because the fabric ingress column along the west edge carries 15% more pins per micron than A0's and overflowed at 25% once the clock tree and its hold repair had added a tenth to the cell area there (run 30).
 On the compact core the placer reports 66.7% utilization of the area it places on (placement of commit ``dc68a98``), against 50.8% in A0's placement.
 
 Closure follows A0.
