@@ -91,6 +91,15 @@ The figures are from commit ``1250043`` unless the row says otherwise.
    * - the whole sign-off of C0 at 833 ps and its own checks, with the change count
      - SIGNOFF PASS, 29 checks, and every own check passes (run 26)
      - ``make c0-signoff``
+   * - floorplan check on the compact floorplan and its global placement, and on a compact bad input with five planted faults
+     - passes on the compact databases, and fails each of the five faults by its own verdict (CI from a fresh clone of ``cbc9269``)
+     - ``make ci-compact-place``, ``make check-floorplan-compact-bad``
+   * - ``signoff run --early`` of B1 and C0 on B1's netlist, and of the compact derivative on its global placement
+     - SIGNOFF PARTIAL with nothing failing, for each (the same CI run)
+     - ``make early-b1``, ``make early-c0``, ``make early-compact``
+   * - the whole sign-off of the compact derivative at 889 ps and its own checks
+     - not passing: see Known limits and run 32
+     - ``make compact-signoff``
    * - Murphi models
      - both pass, and each of 19 seeded faults is caught
      - ``make model``

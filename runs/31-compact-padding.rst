@@ -31,4 +31,4 @@ From ``build/compact/place/place.log``::
 Moving the ingress cells apart after global placement pulled them away from the nets that the placer had made short, so the route stage would have started 200 ps short.
 Its global route for the congestion map was still in extra iterations when it was stopped, so the run gives no congestion figure.
 Padding is therefore off again.
-The next run keeps the placement of run 29 unchanged in kind and lets the global router use 85% of each layer's tracks instead of 75%, as run 32 records.
+Run 32 places without padding, moves the south pin row clear of the fabric ingress column, and lets the global router use 85% of each layer's tracks instead of 75%.

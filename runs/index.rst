@@ -309,5 +309,45 @@ Instances count standard cells without tap cells and macros.
      - 0 (deck and router)
      - 81,064 (A0, B0), 81,178 (B1, C0)
      - 11,170 (A0, B0), 11,182 (B1, C0)
+   * - :doc:`29-compact-placement-read`
+     - ``dc68a98``, ``f59af47``
+     - compact derivative, floorplan to clock tree: no overflow at placement, grid estimate, tree read
+     - -0.3 at 889 ps (placement), -117.3 after the tree
+     - -0.0006 (placement)
+     - -6.1 (ideal clocks)
+     - 0
+     - n/a
+     - 72,426 (placement), 80,163 (tree)
+     - 9,984 (placement), 11,035 (tree)
+   * - :doc:`30-compact-route-overflow`
+     - ``aa54512``
+     - compact route stage stopped in the first global route, which did not converge
+     - n/a
+     - n/a
+     - n/a
+     - 8,763 after five iterations
+     - n/a
+     - 80,163
+     - 11,035
+   * - :doc:`31-compact-padding`
+     - ``b9274d6``
+     - compact placement with padded ingress cells, stopped
+     - -197.7 at 889 ps (placement)
+     - -10.0
+     - n/a
+     - not read
+     - n/a
+     - not read
+     - not read
+   * - :doc:`32-compact-routed`
+     - ``cbc9269``
+     - compact derivative to GDS and views; whole sign-off fails on output setup and 12 slew pins, every other check passes
+     - -44.3 at 889 ps
+     - -0.92
+     - +6.2 (FF, every mode)
+     - 0
+     - 0 (deck and router)
+     - 80,274
+     - 11,052
 
 The B0 rounds have a table of their own in :doc:`b0-rounds`, and the C0 rounds in :doc:`c0-rounds`.

@@ -67,3 +67,20 @@ kerf_epc_c0,setup_slack_ns,0.005002
 kerf_epc_c0,synth_cells,72293
 kerf_epc_c0,timed_endpoints,74954
 kerf_epc_c0,wire_length_um,877213
+kerf_epc_compact,bench_flit_interval_cycles,4
+kerf_epc_compact,bench_lines_per_host_flit,3.04
+kerf_epc_compact,bench_lookup_latency_cycles,4
+kerf_epc_compact,bench_transit_latency_cycles,9
+kerf_epc_compact,cell_area_um2,11051.8
+kerf_epc_compact,core_area_um2,27708.1
+kerf_epc_compact,die_area_um2,29206.7
+kerf_epc_compact,excepted_endpoints,17128
+kerf_epc_compact,exceptions,8
+kerf_epc_compact,hold_slack_ns,0.006184
+kerf_epc_compact,max_delays_ns,10.889
+kerf_epc_compact,period_ns,0.889
+kerf_epc_compact,power_mw,104.928
+kerf_epc_compact,setup_slack_ns,-0.044296
+kerf_epc_compact,synth_cells,72293
+kerf_epc_compact,timed_endpoints,74954
+kerf_epc_compact,wire_length_um,829556
