@@ -167,5 +167,13 @@ What is open
 
 The compact derivative is not signed off.
 Its setup and slew misses come from the reset fan-out to the host egress outputs, which the routed repair rounds reworked three times for the worse.
-The next attempt should keep that fan-out out of the routed rounds once it meets timing on global-route wires, or rebuild it as one buffer tree per east-edge quarter near the host pins, and check each round's extracted slack on it before the next round starts.
+A probe on the final database, with its extracted wires and nothing saved, ran ``repair_design -slew_margin 10``::
+
+   probe: before setup -43.9 ps hold 6.2 ps slew pins 12
+   [INFO RSZ-0034] Found 1 slew violations.
+   [INFO RSZ-0038] Inserted 1 buffers in 1 nets.
+   probe: after repair_design setup 7.3 ps slew pins 0
+
+One buffer on the 78-load net that the threshold swaps had left over the slew limit fixed both misses, judged with estimated wires on the net that it splits.
+The next attempt is therefore a routed ECO round of that one repair, with the net routed again and extracted, before the whole sign-off runs again.
 ``make signoff`` for the five levels has not been run from a clean checkout, and release 1.3 has not been made.

@@ -93,7 +93,7 @@ Make `build/` a link to a cache folder before long runs, since a run rewrites it
 
 ## Open
 
-- The compact derivative is not signed off: output setup at SS misses by 44.3 ps on 47 host egress outputs and 12 pins exceed the slew limit at FF, all on the reset fan-out from the core reset synchronizer, which the routed repair rounds of run 32 made worse each time (signoff/pending). Three attempts were made (runs 30 to 32), and a fourth should hold that fan-out out of the routed rounds or rebuild it near the host pins.
+- The compact derivative is not signed off: output setup at SS misses by 44.3 ps on 47 host egress outputs and 12 pins exceed the slew limit at FF, all on the reset fan-out from the core reset synchronizer, which the routed repair rounds of run 32 made worse each time (signoff/pending). Three attempts were made (runs 30 to 32). A probe on the final database, with nothing saved, fixed both misses with one buffer from `repair_design` (setup +7.3 ps on estimated wires for that net), so the next step is a routed ECO round of that repair.
 - `make signoff` for all five levels, and its own memory peak, have not been run from a clean checkout, and release 1.3 has not been made.
 - Two M5 straps beside the header queue lowered the compact's grid estimate from 3.91% to 2.16% on VDD, but their layout was stopped in routing, so they are not in the scripts (run 32).
 - The clock-pin slew at TT (59.9 ps against 60 ps) and the port-register offset at SS (28.5 ps against 30 ps) have little margin in A0, B0, B1 and C0, because B0, B1 and C0 keep the A0 tree.
