@@ -177,3 +177,22 @@ A probe on the final database, with its extracted wires and nothing saved, ran `
 One buffer on the 78-load net that the threshold swaps had left over the slew limit fixed both misses, judged with estimated wires on the net that it splits.
 The next attempt is therefore a routed ECO round of that one repair, with the net routed again and extracted, before the whole sign-off runs again.
 ``make signoff`` for the five levels has not been run from a clean checkout, and release 1.3 has not been made.
+
+Own checks
+----------
+
+``make compact-own-checks`` ran after the sign-off.
+Each self-test failed its bad input (a cut reset, a cut chain, a register hung on the clock root, a quarter of the cells in SLVT), and on the compact layout::
+
+   xprop: PASS, no control output unknown after reset
+   scan_shift: 16 chains, 702 to 703 flops, 256 pattern bits each
+   scan_shift: PASS, every chain shifts
+   clock_report: 11249 sinks, mean arrival 276.2 ps, insertion 315.7 ps at u_tag_table/g_bank[0].u_sram/u_macro/clk
+   clock_report: skew 47.5 ps (late arrivals 268.2 to 315.7 ps)
+   clock_report: largest port-register offset -24.4 ps, 0 over 30 ps
+   clock_report: PASS at the slow corner
+   clock_report: PASS at the fast corner
+   slvt_share: SLVT 1.60% against the plan's 20% and the cap of 32%
+
+The target first ran the floorplan check on the final database, where the fill cells count as placed cells, and failed it at 92.9% against the 75% ceiling.
+That was a fault of the target, which now checks the placed database as A0's CI does, and the check then passed 16 of 16 (13 of 13 on the floorplan).

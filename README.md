@@ -27,15 +27,15 @@ The layout figures of A0 come from the netlist of commit `afc126b` and the scrip
 | Instances | about 48,000 | 81,064 on the final layout (72,145 at synthesis), `TAGS` at 768 | 81,064, none added | 81,178, 114 added to B0 | 81,178, none added | 80,274 on the final layout, B1's netlist | 15 (`1089a32`), 16 (`bb5996c`), 19 (`7035de9`), 26 (`e7d108d`), 32 (`cbc9269`) |
 | ECO round size | at most 3% of the standard cells a round (of A0 for B0, of B1 for C0), 1% for the B1 change |  | 1,017 swapped (1.25%), 0 added, moved or resized | 114 added (0.14%), 0 moved, resized, swapped or removed, against a bound of 810 (1%) | 1,821 swapped (2.24%), 0 added, moved, resized or removed, against a bound of 2,435 (3% of B1) | a new layout, not an ECO | 16, 19 (`7035de9`), 26 (`e7d108d`), 32 (`cbc9269`) |
 | Outline and pins | die at most 34,466 um2, B0, B1 and C0 the same as A0; compact at most 29,296 um2 | die 34,466 um2 (147.744 x 233.280 um), 52.2% at floorplan | same outline, pins and pin order (`frozen`) | same outline, pins, pin order and placement as B0 (`frozen`) | same outline, pins, pin order, placement and clock tree as B1 (`frozen`) | die 29,206.7 um2 (135.216 x 216.000 um) against at most 29,296 um2, 61.9% at floorplan; A0's pin edges, layers and order | 15 (`1089a32`), 16 (`bb5996c`), 19 (`7035de9`), 26 (`e7d108d`), 32 (`cbc9269`) |
-| SLVT share | at most 32% (plan: 20% for A0) | 1.17% | 2.42% | 2.42% | 4.66% | 1.2% | 15 (`1089a32`), 16 (`bb5996c`), 19 (`7035de9`), 26 (`e7d108d`), 32 (`cbc9269`) |
-| Clock insertion delay and skew | at most 350 ps and 80 ps | SS 319.6 ps and 56.9 ps, FF 204.2 ps and 37.2 ps | the same tree | the same tree with 6 sinks added: SS 319.6 ps and 56.9 ps, FF 204.2 ps and 37.2 ps | the B1 tree: SS 319.6 ps and 56.9 ps, FF 204.2 ps and 37.2 ps | SS 276.2 ps mean and 42.6 ps | 15 (`1089a32`), 16 (`bb5996c`), 19 (`7035de9`), 26 (`e7d108d`), 32 (`cbc9269`) |
-| Port registers from the mean clock arrival | within 30 ps | -28.4 ps at SS, -16.7 ps at FF | the same | -28.5 ps at SS, -16.7 ps at FF | -28.5 ps at SS, -16.7 ps at FF | 24.5 ps at SS | 15 (`1089a32`), 16 (`bb5996c`), 19 (`7035de9`), 26 (`e7d108d`), 32 (`cbc9269`) |
+| SLVT share | at most 32% (plan: 20% for A0) | 1.17% | 2.42% | 2.42% | 4.66% | 1.60% | 15 (`1089a32`), 16 (`bb5996c`), 19 (`7035de9`), 26 (`e7d108d`), 32 (`cbc9269`) |
+| Clock insertion delay and skew | at most 350 ps and 80 ps | SS 319.6 ps and 56.9 ps, FF 204.2 ps and 37.2 ps | the same tree | the same tree with 6 sinks added: SS 319.6 ps and 56.9 ps, FF 204.2 ps and 37.2 ps | the B1 tree: SS 319.6 ps and 56.9 ps, FF 204.2 ps and 37.2 ps | SS 315.7 ps and 47.5 ps, FF 205.1 ps and 36.0 ps | 15 (`1089a32`), 16 (`bb5996c`), 19 (`7035de9`), 26 (`e7d108d`), 32 (`cbc9269`) |
+| Port registers from the mean clock arrival | within 30 ps | -28.4 ps at SS, -16.7 ps at FF | the same | -28.5 ps at SS, -16.7 ps at FF | -28.5 ps at SS, -16.7 ps at FF | -24.4 ps at SS, -14.6 ps at FF | 15 (`1089a32`), 16 (`bb5996c`), 19 (`7035de9`), 26 (`e7d108d`), 32 (`cbc9269`) |
 | Clock-pin slew at TT | at most 60 ps | 59.9 ps | 59.9 ps | 59.9 ps | 59.9 ps | 37.6 ps | 15 (`1089a32`), 16 (`bb5996c`), 19 (`7035de9`), 26 (`e7d108d`), 32 (`cbc9269`) |
 | Slew | Liberty's 320 ps | 0 pins over, worst 264.5 ps at SS | 0 pins over, worst 270.7 ps at FF | 0 pins over, worst 270.7 ps at FF | 0 pins over, worst 271.5 ps at FF | 12 pins over at FF, worst 323.9 ps, not met | 15 (`1089a32`), 16 (`bb5996c`), 19 (`7035de9`), 26 (`e7d108d`), 32 (`cbc9269`) |
 | Routing, DRC deck, LVS | clean, no class beyond a stock block's | pass | pass | pass | pass | pass | 15 (`1089a32`), 16 (`bb5996c`), 19 (`7035de9`), 26 (`e7d108d`), 32 (`cbc9269`) |
 | Static IR drop | 3% per rail | 1.86% VDD, 2.26% VSS | 1.94% VDD, 2.35% VSS | 1.94% VDD, 2.35% VSS | 2.06% VDD, 2.51% VSS | 2.14% VDD, 2.25% VSS | 15 (`1089a32`), 16 (`bb5996c`), 19 (`7035de9`), 26 (`e7d108d`), 32 (`cbc9269`) |
 | Equivalence to the frozen RTL, crossings, structure | pass | pass | pass, every round | pass, to the patched RTL | pass, to the B1 RTL | pass, to the B1 netlist | 15 (`1089a32`), 16 (`bb5996c`), 19 (`7035de9`), 26 (`e7d108d`), 32 (`cbc9269`) |
-| Scan shift through 16 chains, four-state netlist after reset | pass | pass | pass | pass, chains of up to 708 flops | pass, B1's chains | see run 32 | 15 (`1089a32`), 16 (`bb5996c`), 19 (`7035de9`), 26 (`e7d108d`), 32 (`cbc9269`) |
+| Scan shift through 16 chains, four-state netlist after reset | pass | pass | pass | pass, chains of up to 708 flops | pass, B1's chains | pass, 16 chains of 702 to 703 flops | 15 (`1089a32`), 16 (`bb5996c`), 19 (`7035de9`), 26 (`e7d108d`), 32 (`cbc9269`) |
 | Gate-level testbench, synthesized and final netlists | pass from random starts | 24 of 24 items | 24 of 24 items | 24 of 24 items | 24 of 24 items | 24 of 24 items | 15 (`1089a32`), 16 (`bb5996c`), 19 (`7035de9`), 26 (`e7d108d`), 32 (`cbc9269`) |
 | Power at TT, workload | no target | 101 mW | 104 mW | 104 mW | 110 mW | 105 mW | 15 (`1089a32`), 16 (`bb5996c`), 19 (`7035de9`), 26 (`e7d108d`), 32 (`cbc9269`) |
 | Testbench | every run passes | 15 of 15 items | 15 of 15 items | 15 of 15 items, with the counter clear | 15 of 15 items, the B1 bench | 15 of 15 items, the B1 bench | 15 (`1089a32`), 16 (`bb5996c`), 19 (`7035de9`), 26 (`e7d108d`), 32 (`cbc9269`) |
