@@ -70,7 +70,7 @@ The flow uses Yosys (with `read_slang`), OpenROAD and OpenSTA, Verilator, Icarus
 | `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF for each corner and the constraints of each mode, for A0, B0, B1, C0 and the compact derivative in build/handoff/a0, b0, b1, c0 and compact |
 | `make ci` | what CI runs, in three lanes side by side: `signoff` lock, design, bench, mutants and coverage for A0 and, on the patched tree, for B1; the flow through global placement, `signoff run --early` of A0 and of B0 on the placed database, and the floorplan check with its bad-input case; and B1 synthesis, the compact floorplan and global placement with the floorplan check held to the compact outline, `signoff run --early` of the compact derivative on its placement and of B1 and C0 on B1's netlist, and the compact bad-input case |
 
-CI runs `.ci/run`, which calls `make ci`. With the B1 review cases of run 22 and its steps one after another, it passed all 7 steps in 22 min 57 s from a fresh clone (commit `f2e9d83`). Its two lanes now run side by side, the benches with 8 threads and the layout steps with 6, since they share nothing. From a fresh clone of commit `e4e3720` with an empty home folder it passed all 7 in 12 min 35 s, the layout lane done after 8 min and the B1 bench lane after 12 min 34 s, while the C0 sign-off and a clean-checkout `make signoff` were using the other cores. With the compact lane added, three lanes run side by side (the benches with 8 threads, the A0 layout with 4 and the compact layout with 3), and from a fresh clone of commit `cbc9269` with an empty home folder CI passed all 14 steps in 13 min 5 s, while the compact flow was placing with 8 threads beside it.
+CI runs `.ci/run`, which calls `make ci`. With the B1 review cases of run 22 and its steps one after another, it passed all 7 steps in 22 min 57 s from a fresh clone (commit `f2e9d83`). Its two lanes now run side by side, the benches with 8 threads and the layout steps with 6, since they share nothing. From a fresh clone of commit `e4e3720` with an empty home folder it passed all 7 in 12 min 35 s, the layout lane done after 8 min and the B1 bench lane after 12 min 34 s, while the C0 sign-off and a clean-checkout `make signoff` were using the other cores. With the compact lane added, three lanes run side by side (the benches with 8 threads, the A0 layout with 4 and the compact layout with 3), and from a fresh clone of commit `cbc9269` with an empty home folder CI passed all 14 steps in 13 min 5 s, while the compact flow was placing with 8 threads beside it. From a fresh clone of commit `cc4dc2a`, with the machine otherwise idle, it passed all 14 in 14 min 0 s.
 The utilization and the other floorplan targets are held by `scripts/check_floorplan.tcl` in CI, and the command's own figures cover IR drop, so the project has no separate script for them.
 Make `build/` a link to a cache folder before long runs, since a run rewrites its stage folder.
 
