@@ -47,15 +47,19 @@ $(COMPACT_DIR)/route/$(DESIGN).odb: $(COMPACT_DIR)/cts/$(DESIGN).odb flow/stages
 	mkdir -p $(@D)
 	$(PIPEFAIL) $(COMPACT_OPENROAD) flow/stages/route.tcl 2>&1 | tee $(@D)/route.log
 
-$(COMPACT_DIR)/repair/$(DESIGN).odb: $(COMPACT_DIR)/route/$(DESIGN).odb flow/stages/repair.tcl
+$(COMPACT_DIR)/repair/$(DESIGN).odb: $(COMPACT_DIR)/route/$(DESIGN).odb flow/stages/repair.tcl flow/lib/rounds.tcl
 	mkdir -p $(@D)
 	$(PIPEFAIL) $(COMPACT_OPENROAD) flow/stages/repair.tcl 2>&1 | tee $(@D)/repair.log
 
-$(COMPACT_DIR)/vt_swap/$(DESIGN).odb: $(COMPACT_DIR)/repair/$(DESIGN).odb flow/stages/vt_swap.tcl
+$(COMPACT_DIR)/vt_swap/$(DESIGN).odb: $(COMPACT_DIR)/repair/$(DESIGN).odb flow/stages/vt_swap.tcl flow/lib/rounds.tcl
 	mkdir -p $(@D)
 	$(PIPEFAIL) $(COMPACT_OPENROAD) flow/stages/vt_swap.tcl 2>&1 | tee $(@D)/vt_swap.log
 
-$(COMPACT_FINAL_DB): $(COMPACT_DIR)/vt_swap/$(DESIGN).odb flow/stages/finish.tcl
+$(COMPACT_DIR)/route_eco/$(DESIGN).odb: $(COMPACT_DIR)/vt_swap/$(DESIGN).odb flow/stages/route_eco.tcl flow/lib/rounds.tcl $(COMPACT_FLOW)/setup.tcl
+	mkdir -p $(@D)
+	$(PIPEFAIL) $(COMPACT_OPENROAD) flow/stages/route_eco.tcl 2>&1 | tee $(@D)/route_eco.log
+
+$(COMPACT_FINAL_DB): $(COMPACT_DIR)/route_eco/$(DESIGN).odb flow/stages/finish.tcl
 	mkdir -p $(@D)
 	$(PIPEFAIL) $(COMPACT_OPENROAD) flow/stages/finish.tcl 2>&1 | tee $(@D)/final.log
 

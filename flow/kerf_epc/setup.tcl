@@ -72,3 +72,7 @@ set axi_balance_ps 12.0
 
 # scan
 set scan_chains 16
+
+# final views
+# The final stage writes the views from the last stage of the block's flow.
+set final_from_stage vt_swap

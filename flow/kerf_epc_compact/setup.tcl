@@ -49,3 +49,10 @@ set layer_adjustment 0.15
 # clock tree
 set clock_cluster_size 16
 set clock_cluster_diameter 30
+
+# routed ECO after the threshold swaps
+# The swaps left 12 gate inputs on the 78-load reset net to the host egress gating at 324 ps
+# against 320 ps at FF, and that net's output paths 44 ps short (run 32). One repair_design pass
+# on the extracted wires splits it with one buffer, so the flow ends with that round.
+set eco_slew_margin_pct 10
+set final_from_stage route_eco

@@ -4,8 +4,8 @@ source flow/lib/flow.tcl
 source $block_flow/setup.tcl
 set_thread_count $threads
 
-# load the repaired database
-load_stage vt_swap
+# load the last database of the flow
+load_stage $final_from_stage
 set ::clock_tree_built 1
 read_constraints func
 set reports [report_dir final]
