@@ -156,12 +156,12 @@ Hold each one low for at least the length that Interface, Resets gives, and keep
 
 A transfer can still complete at the edge at which the reset reaches the domain's logic (edge R in Interface, Resets), but never while the domain is in reset.
 
-Reset the AXI master with ``rst_axi_n``.
+Reset the AXI master with ``rst_axi_n``, and let a protocol checker on the port take its reset from edge R too, as the slave does.
 An AXI transfer that is under way when the reset reaches the block is abandoned.
 An AXI reset alone leaves a running core running with the limits it took, so traffic needs no action.
 
 The fabric must reset its credit counters for this port together with the core.
-Credits granted before a core reset are void, and the core grants new ones when it runs again.
+Credits granted at edge R of a core reset or earlier are void, and the core grants new ones when it runs again.
 The sibling gets no response to a lookup sampled from edge R-3 to edge E of a core reset.
 
 After a core reset the core shows ``STATUS.WAIT_LOW`` and waits for ``CTRL.ENABLE`` to go low and then high.

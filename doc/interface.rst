@@ -22,7 +22,7 @@ All ports are synchronous to ``clk`` except the AXI4-Lite ports, which are synch
      - in
      - 1
      - south-west corner
-     - core clock, 926 ps (A0) or 889 ps (B0 and B1)
+     - core clock, 926 ps (A0), 889 ps (B0, B1 and the compact derivative) or 833 ps (C0)
    * - ``clk_half_en``
      - in
      - 1
@@ -335,6 +335,7 @@ Ingress
 
 A half flit is accepted at a rising edge with ``fab_rx_valid`` and ``fab_rx_ready`` high.
 ``fab_rx_ready`` can go low at any time, and is low while the core is in reset.
+The fabric may lower ``fab_rx_valid`` before the half flit is accepted.
 
 Half flits are discarded, each counted in ``CNT_DISCARD``, in these cases:
 
@@ -367,11 +368,13 @@ The block is free to choose how messages are grouped into header slots, where he
 Units after the last message of a header slot are 0.
 
 A half flit is taken at a rising edge with ``host_tx_valid`` and ``host_tx_ready`` high.
-The second half of a flit follows the first, with no other half between them, but it can be offered later than the cycle after the first is taken.
+The second half of a flit follows the first, with no other half between them, and it is offered at the latest in the second cycle after the first is taken.
 
 With ``host_tx_ready`` held high and the fabric offering half flits in every cycle, the block sends one flit every four cycles.
 With the block idle and ``host_tx_ready`` high, the last message of a fabric half flit of header slots (7 REQ, or 14 RSP) is on ``host_tx_data`` at most 12 cycles after that half flit is accepted.
-The count starts at 0 in the cycle in which ``fab_rx_valid`` and ``fab_rx_ready`` are high, and the half flit that carries the message is taken in cycle 12 or earlier.
+Under the same conditions every data slot is on ``host_tx_data`` at most 12 cycles after the half flit that brings the last slot of its line is accepted.
+The count starts at 0 in the cycle in which ``fab_rx_valid`` and ``fab_rx_ready`` are high, and the half flit that carries the message or slot is taken in cycle 12 or earlier.
+Lookups leave the block idle while free tags lie in at least three banks.
 
 Tags and lookups
 ----------------
@@ -413,6 +416,8 @@ Credits
 -------
 
 When the core starts running it grants ``REQ_LIMIT`` request credits and ``SNP_LIMIT`` snoop credits, at most 15 in a cycle, and afterwards one credit for every freed tag, of the tag's credit class.
+If no tag is freed before the last of them, granting the limits takes ceil(``REQ_LIMIT``/15) + ceil(``SNP_LIMIT``/15) cycles from the first grant, which is 52 cycles for a full pool of 768, 69 for 1,024 credits of one class and 70 for 512 of each.
+Once the limits have been granted, the credit of a freed tag is granted at most three cycles after the response of the lookup that frees it, and at most two cycles after it while the other class has no credit waiting.
 The order of grants between the classes is free, and so is how they are split into cycles.
 The fabric must not send a REQ or BISNP without a credit of its class.
 
@@ -423,6 +428,7 @@ The core takes ``REQ_LIMIT`` and ``SNP_LIMIT`` when it sees ``CTRL.ENABLE`` rise
 A rise is a cycle with ``ENABLE`` at 1 after a cycle, after the core reset ended, with ``ENABLE`` at 0.
 If the sum of the limits is at most ``TAGS``, the core starts running: ``STATUS.RUNNING`` is set and the credits are granted.
 Otherwise ``STATUS.LIMIT_ERROR`` is set, no credits are granted, and the core waits for ``ENABLE`` to fall and rise again.
+The core acts on a ``CTRL`` write one ``clk`` cycle after the ``clk_axi`` edge W that accepts it, so a ``STATUS`` read accepted at a later ``clk_axi`` edge shows the result, and the first credits are granted at ``clk`` edge W+3.
 While running, the core ignores ``CTRL``, ``REQ_LIMIT`` and ``SNP_LIMIT``.
 Those registers still take writes and read back what was written; ``LIMITS_ACTIVE`` gives the limits in force.
 
@@ -474,7 +480,7 @@ In B1 a write to a counter clears it, as the next section states.
      - ``LIMITS_ACTIVE``
      - RO
      - 0
-     - 10:0: request limit in force; 26:16: snoop limit in force
+     - 10:0: request limit in force; 26:16: snoop limit in force; 0 while the core does not run
    * - 0x014
      - ``TAGS_BUSY``
      - RO
@@ -513,7 +519,7 @@ In B1 a write to a counter clears it, as the next section states.
 
 Unused bits read 0.
 A read of an RW register that is accepted at the same ``clk_axi`` edge as a write to it returns the old or the new value; the order is free.
-A counter read that is accepted at ``clk_axi`` edge A returns the value that the counter took at the ``clk`` edge one cycle before A.
+A read of a counter, ``STATUS``, ``LIMITS_ACTIVE`` or ``TAGS_BUSY`` that is accepted at ``clk_axi`` edge A returns the value that the register took at the ``clk`` edge one cycle before A.
 
 The slave takes one write and one read at a time, and a write and a read can be accepted at the same edge.
 ``axi_awready`` and ``axi_wready`` are high together for one ``clk_axi`` cycle, the cycle after an edge at which ``axi_awvalid`` and ``axi_wvalid`` were both high while ``axi_awready`` and ``axi_bvalid`` were both low, and the write is accepted at the end of that cycle.
@@ -590,6 +596,7 @@ AXI handshake outputs are ``axi_awready``, ``axi_wready``, ``axi_arready``, ``ax
 A core reset alone empties every queue, frees every tag, clears the credit counts, status and counters, and puts the core in ``WAIT_LOW``.
 A lookup sampled at edge R-3 or later, up to edge E, gets no response.
 An AXI reset alone returns the registers ``CTRL``, ``REQ_LIMIT`` and ``SNP_LIMIT`` and the AXI slave to reset.
+The AXI slave's reset starts at edge R, so ``axi_bvalid`` and ``axi_rvalid`` can stay high for up to two ``clk_axi`` cycles after ``rst_axi_n`` falls, and they are low from edge R+1 to E.
 A running core goes on running with the limits that it took.
 A transfer that was under way on the AXI ports at edge R is abandoned, so the AXI master must be reset with the block.
 

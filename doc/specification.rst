@@ -231,7 +231,7 @@ Credits
 
 When the core starts running, ``credit_return`` grants the two class limits as credits and afterwards returns one credit for every freed tag (see Interface, Credits).
 It keeps a count of granted and unspent credits for each class, and the unpacker drops a REQ or BISNP that arrives while its class count is 0.
-A full pool of 1,024 credits takes about 70 cycles to grant at 15 a cycle.
+It grants up to 15 credits of one class a cycle and alternates between the classes while both have credits to grant, so the limits take the time that Interface, Credits gives.
 The fabric keeps its own counts of this port's credits and must reset them together with the core.
 
 Configuration and enable
