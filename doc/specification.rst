@@ -603,7 +603,8 @@ SLVT is used only where a path needs it, and A0 stays at or below 20% SLVT so th
 
 Long paths are fixed in the RTL before the first full pass, until placed timing at SS with scan flops, clock gates, OCV and uncertainty is within about 5% of 926 ps.
 Placed timing is also read at 889 ps, and a path that misses there by more than sizing can recover is fixed in the RTL before the freeze.
-After detailed routing the flow extracts the wires, repairs slew, setup and hold on them and routes the block again, at most twice.
+After detailed routing the flow extracts the wires and repairs slew, setup and hold on them in up to three ECO rounds, each of which routes again only what it changed.
+The first round also turns every AXI input port buffer into a delay cell (``HB4xp67``) so that those inputs meet hold at FF in the test modes, and it therefore runs on every layout, even one that meets every bar when first extracted.
 The last misses are then taken by swapping LVT cells for their SLVT twins, which share outline and pins, so that no wire moves.
 
 Moving from 926 ps to 889 ps takes 37 ps from every register-to-register cycle, and this is what the B0 rounds must recover.

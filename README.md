@@ -65,7 +65,7 @@ The flow uses Yosys (with `read_slang`), OpenROAD and OpenSTA, Verilator, Icarus
 | `make b0` | the B0 timing ECO rounds on a copy of the signed-off A0 database, each with its views, whole sign-off at 889 ps, own checks and change count; `make b0-round ROUND=N` and `make b0-signoff ROUND=N` run one round's parts |
 | `make c0-read` | the B1 database read at 833 ps, setup at SS and hold at FF in each mode, one corner a session, with a trial of every threshold swap and the shortest period that B1 meets unchanged |
 | `make c0` | C0 from a built B1: its timing ECO rounds on a copy of the B1 database (`make c0-round C0_ROUND=N`, each checked by `make c0-round-check C0_ROUND=N` before the next), then the whole sign-off at 833 ps with the own checks and the change count (`make c0-signoff`) |
-| `make compact` | the compact derivative from B1's netlist: floorplan sized from the die limit, placement, clock tree, routing, repair, threshold swaps and views (`make compact-build`), then its whole sign-off at 889 ps with the own checks (`make compact-signoff`); `make compact-read` reads the placed design at global route |
+| `make compact` | the compact derivative from B1's netlist: floorplan sized from the die limit, placement, clock tree, routing, repair, threshold swaps, a routed slew repair after the swaps, and views (`make compact-build`), then its whole sign-off at 889 ps with the own checks (`make compact-signoff`); `make compact-read` reads the placed design at global route |
 | `make signoff` | A0's flow and, beside it, B1's netlist and the compact flow; then each revision's whole `signoff` run and own checks beside the next revision's ECO (A0 beside the B0 round, B0 beside the B1 ECO, B1 beside the C0 rounds), C0's last, and the compact sign-off when its flow ends; `RECORD=1` writes runs/signoff.csv for all five |
 | `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF for each corner and the constraints of each mode, for A0, B0, B1, C0 and the compact derivative in build/handoff/a0, b0, b1, c0 and compact |
 | `make ci` | what CI runs, in three lanes side by side: `signoff` lock, design, bench, mutants and coverage for A0 and, on the patched tree, for B1; the flow through global placement, `signoff run --early` of A0 and of B0 on the placed database, and the floorplan check with its bad-input case; and B1 synthesis, the compact floorplan and global placement with the floorplan check held to the compact outline, `signoff run --early` of the compact derivative on its placement and of B1 and C0 on B1's netlist, and the compact bad-input case |
