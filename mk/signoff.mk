@@ -14,8 +14,8 @@ SIGNOFF_RECORD := $(if $(RECORD),--record,)
 # The script builds A0 and, beside it, the B1 netlist and the compact flow. Then each revision's
 # whole sign-off runs beside the next revision's ECO, one sign-off at a time: A0 beside the B0
 # round, B0 beside the B1 ECO, and B1 beside the C0 rounds. The compact sign-off runs when its flow
-# ends, so no more than two flows or sign-offs run at once. Every sign-off runs even where one
-# before it failed, so that one run shows every miss.
+# ends. Every make and sign-off holds one of two slots while it runs, so no more than two run at
+# once. Every sign-off runs even where one before it failed, so that one run shows every miss.
 signoff:
 	BUILD=$(BUILD) DESIGN=$(DESIGN) THREADS=$(THREADS) RECORD=$(RECORD) bash scripts/signoff_revisions.sh
 

@@ -19,14 +19,43 @@ note() {
   echo "signoff: $(date +%H:%M:%S) $*" | tee -a "$stages"
 }
 
-# run one make target into a log, and keep its exit status
-# Make runs in the background so that a stop signal reaches the script at once.
+# run a command in one of two job slots, with its output in a log
+# A router takes up to 17 GB and a whole sign-off up to 12 GB, so two such jobs fit in the
+# machine's memory and a third does not: beside a sign-off and the B1 ECO's router, the compact
+# flow's router was killed for want of memory (run 33). Every make and sign-off therefore waits
+# for a free slot. The command runs in the background so that a stop signal reaches the script at
+# once.
+slots=${SLOTS:-2}
+in_slot() {
+  local name=$1 log=$2
+  shift 2
+  local waiting=0 slot status
+  while true; do
+    for slot in $(seq 1 "$slots"); do
+      flock -n -E 200 "$logs/slot$slot.lock" bash -c '
+        echo "signoff: $(date +%H:%M:%S) $1 started in slot $2" | tee -a "$3"
+        log=$4
+        shift 4
+        exec "$@" > "$log" 2>&1' _ "$name" "$slot" "$stages" "$log" "$@" &
+      wait $!
+      status=$?
+      if [ "$status" != 200 ]; then
+        return "$status"
+      fi
+    done
+    if [ "$waiting" = 0 ]; then
+      note "$name waiting for a free slot"
+      waiting=1
+    fi
+    sleep 10
+  done
+}
+
+# run one make target in a slot, and keep its exit status
 run() {
   local name=$1
   shift
-  note "$name started"
-  make --no-print-directory "$@" > "$logs/$name.log" 2>&1 &
-  wait $!
+  in_slot "$name" "$logs/$name.log" make --no-print-directory "$@"
   local status=$?
   echo "$status" > "$logs/$name.status"
   note "$name ended with exit status $status"
@@ -39,10 +68,8 @@ run() {
 parasitics() {
   local name=$1 config=$2
   shift 2
-  note "$name parasitics started"
-  signoff run "$config" "$@" --only parasitics -j "$threads" --out "$logs/${name}_start" \
-    > "$logs/${name}_parasitics.log" 2>&1 &
-  wait $!
+  in_slot "$name parasitics" "$logs/${name}_parasitics.log" \
+    signoff run "$config" "$@" --only parasitics -j "$threads" --out "$logs/${name}_start"
   if [ ! -f "$logs/${name}_start/parasitics/SS.spef" ]; then
     echo 1 > "$logs/${name}_parasitics.status"
     note "$name parasitics FAILED, see $logs/${name}_parasitics.log"
@@ -96,8 +123,8 @@ sampler_pid=$!
 note "make signoff started on $(date +%F), $threads threads for each job"
 
 # the compact derivative: the B1 netlist, its own flow, then its sign-off
-# It reads no revision's database, so it runs beside the A0 flow from the start. Its sign-off
-# takes the second heavy slot when its flow ends, beside one sign-off of a revision.
+# It reads no revision's database, so it takes the second slot beside the A0 flow from the start,
+# and its sign-off takes whichever slot frees first once its flow ends.
 compact_level() {
   run b1-synth b1-synth || return
   run compact-build compact-build THREADS="$threads" || return
