@@ -483,7 +483,21 @@ The south row starts 22 um east of the core's corner, where A0's starts 2 um fro
 VDD and VSS each have 12 M9 straps, 1.6 um wide at a 10.8 um pitch from 2.15 um to 213.85 um, each VSS strap 0.4 um west of a VDD strap, with the first VSS strap at 7.36 um.
 
 To use the compact derivative instead of B1, the top must place the smaller outline, route to the new pin positions, feed the 12 straps of each rail, and close ``clk`` at 889 ps with the B1 port budgets and the compact derivative's own timing views, which ``make handoff`` writes to build/handoff/compact.
-Its insertion delay, power and IR drop are not measured yet, so the top's clock and grid must not be balanced against B1's figures.
+Balance the top's clock and grid against the compact derivative's own figures, not B1's.
+
+.. list-table:: Compact figures from its whole sign-off and own checks (run 32)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - clock insertion delay at SS, latest sink and mean
+     - 315.7 ps and 276.2 ps
+   * - clock insertion delay at FF, latest sink
+     - 205.1 ps
+   * - power at TT under the workload, and leakage
+     - 104.9 mW and 1.43 mW
+   * - static IR drop, VDD and VSS
+     - 2.14% and 2.25%
 
 What was not checked
 --------------------

@@ -349,5 +349,15 @@ Instances count standard cells without tap cells and macros.
      - 0 (deck and router)
      - 80,274
      - 11,052
+   * - :doc:`33-clean-signoff-five-levels`
+     - ``34a8f99``
+     - clean ``make signoff`` of five levels: A0 and B0 SIGNOFF PASS with unchanged figures; the compact router killed for want of memory in its new routed ECO, B1 and C0 not built
+     - +4.6 (A0), +6.4 (B0); compact -43.9 at 889 ps before its ECO
+     - 0 (A0, B0)
+     - +5.8 (A0, B0, FF, every mode)
+     - 0
+     - 0 (A0, B0 deck and router)
+     - 81,064 (A0, B0)
+     - 11,170 (A0, B0)
 
 The B0 rounds have a table of their own in :doc:`b0-rounds`, and the C0 rounds in :doc:`c0-rounds`.

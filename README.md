@@ -70,7 +70,7 @@ The flow uses Yosys (with `read_slang`), OpenROAD and OpenSTA, Verilator, Icarus
 | `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF for each corner and the constraints of each mode, for A0, B0, B1, C0 and the compact derivative in build/handoff/a0, b0, b1, c0 and compact |
 | `make ci` | what CI runs, in three lanes side by side: `signoff` lock, design, bench, mutants and coverage for A0 and, on the patched tree, for B1; the flow through global placement, `signoff run --early` of A0 and of B0 on the placed database, and the floorplan check with its bad-input case; and B1 synthesis, the compact floorplan and global placement with the floorplan check held to the compact outline, `signoff run --early` of the compact derivative on its placement and of B1 and C0 on B1's netlist, and the compact bad-input case |
 
-CI runs `.ci/run`, which calls `make ci`. With the B1 review cases of run 22 and its steps one after another, it passed all 7 steps in 22 min 57 s from a fresh clone (commit `f2e9d83`). Its two lanes now run side by side, the benches with 8 threads and the layout steps with 6, since they share nothing. From a fresh clone of commit `e4e3720` with an empty home folder it passed all 7 in 12 min 35 s, the layout lane done after 8 min and the B1 bench lane after 12 min 34 s, while the C0 sign-off and a clean-checkout `make signoff` were using the other cores. With the compact lane added, three lanes run side by side (the benches with 8 threads, the A0 layout with 4 and the compact layout with 3), and from a fresh clone of commit `cbc9269` with an empty home folder CI passed all 14 steps in 13 min 5 s, while the compact flow was placing with 8 threads beside it. From a fresh clone of commit `cc4dc2a`, with the machine otherwise idle, it passed all 14 in 14 min 0 s.
+CI runs `.ci/run`, which calls `make ci`. With the B1 review cases of run 22 and its steps one after another, it passed all 7 steps in 22 min 57 s from a fresh clone (commit `f2e9d83`). Its two lanes now run side by side, the benches with 8 threads and the layout steps with 6, since they share nothing. From a fresh clone of commit `e4e3720` with an empty home folder it passed all 7 in 12 min 35 s, the layout lane done after 8 min and the B1 bench lane after 12 min 34 s, while the C0 sign-off and a clean-checkout `make signoff` were using the other cores. With the compact lane added, three lanes run side by side (the benches with 8 threads, the A0 layout with 4 and the compact layout with 3), and from a fresh clone of commit `cbc9269` with an empty home folder CI passed all 14 steps in 13 min 5 s, while the compact flow was placing with 8 threads beside it. From a fresh clone of commit `cc4dc2a`, with the machine otherwise idle, it passed all 14 in 14 min 0 s, and from one of commit `a21d8b6`, beside two layout flows, in 22 min 36 s.
 The utilization and the other floorplan targets are held by `scripts/check_floorplan.tcl` in CI, and the command's own figures cover IR drop, so the project has no separate script for them.
 Make `build/` a link to a cache folder before long runs, since a run rewrites its stage folder.
 
@@ -93,8 +93,9 @@ Make `build/` a link to a cache folder before long runs, since a run rewrites it
 
 ## Open
 
-- The compact derivative is not signed off: output setup at SS misses by 44.3 ps on 47 host egress outputs and 12 pins exceed the slew limit at FF, all on the reset fan-out from the core reset synchronizer, which the routed repair rounds of run 32 made worse each time (signoff/pending). Three attempts were made (runs 30 to 32). A probe on the final database, with nothing saved, fixed both misses with one buffer from `repair_design` (setup +7.3 ps on estimated wires for that net), so the next step is a routed ECO round of that repair.
-- `make signoff` for all five levels, and its own memory peak, have not been run from a clean checkout, and release 1.3 has not been made.
+- The compact derivative is not signed off: output setup at SS misses by 44.3 ps on 47 host egress outputs and 12 pins exceed the slew limit at FF, all on the reset fan-out from the core reset synchronizer, which the routed repair rounds of run 32 made worse each time (signoff/pending). Three attempts were made (runs 30 to 32). The flow now ends with a routed ECO of one `repair_design` pass, which splits that net with one buffer, as a probe on run 32's database did with setup at +7.3 ps on estimated wires. Its first build (run 33) was killed for want of memory in that ECO's detailed routing, so it has no sign-off yet.
+- `make signoff` for all five levels has not finished from a clean checkout. In run 33 A0 and B0 gave SIGNOFF PASS with their committed figures, the compact router ran out of memory beside a sign-off and the B1 ECO, and B1 and C0 were not built. The script now holds its jobs to two at once, which was checked only with stand-ins. Release 1.3 has not been made.
+- The repair stage now runs a round on a layout that meets every bar at round 0, to make its AXI input buffers delay cells, but no such layout has been through it yet: every layout of run 33 missed setup at round 0.
 - Two M5 straps beside the header queue lowered the compact's grid estimate from 3.91% to 2.16% on VDD, but their layout was stopped in routing, so they are not in the scripts (run 32).
 - The clock-pin slew at TT (59.9 ps against 60 ps) and the port-register offset at SS (28.5 ps against 30 ps) have little margin in A0, B0, B1 and C0, because B0, B1 and C0 keep the A0 tree.
 - `make formal` fails: the tag allocator proof, split into one task a check, passes at `TAGS` = 768, the built size, but four bank-count checks at 1,024 are undecided after 1,800 s each (run 24, signoff/pending).
