@@ -808,7 +808,7 @@ Closure follows A0.
 The flow repairs after placement and after the clock tree, repairs the routed block in ECO rounds on its extracted wires, and then swaps the last misses from LVT to SLVT.
 SLVT stays within the cap of 32%, and the project's SLVT check holds it to A0's plan of 20%.
 In run 32 the routed rounds made the reset fan-out from the core reset synchronizer to ``host_tx_data`` slower each time, and the layout misses output setup by 44.3 ps and the slew limit on 12 pins of that fan-out, so it is not signed off yet.
-The compact flow therefore ends with one more routed round after the threshold swaps, in which ``repair_design`` with a 10% slew margin works on the extracted wires, followed by threshold swaps if setup still misses.
+One more routed round after the threshold swaps, in which ``repair_design`` split that fan-out with one buffer, met setup on estimated wires but missed it by 88.8 ps once routed and extracted (run 33), so the compact flow ends with the threshold swaps.
 
 Building it
 ~~~~~~~~~~~

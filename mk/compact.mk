@@ -15,7 +15,7 @@ COMPACT_FINAL_DB := $(COMPACT_DIR)/final/$(DESIGN).odb
 COMPACT_FLOW_FILES := $(wildcard flow/lib/*.tcl) flow/kerf_epc/setup.tcl $(COMPACT_FLOW)/setup.tcl \
   constraints/$(DESIGN).sdc constraints/$(DESIGN)_b0.sdc
 
-.PHONY: compact compact-build compact-place compact-read compact-signoff compact-own-checks compact-own-checks-self-test
+.PHONY: compact compact-build compact-place compact-route-eco compact-read compact-signoff compact-own-checks compact-own-checks-self-test
 
 # the derivative from the B1 netlist to its views, then its sign-off
 compact: compact-build
@@ -24,6 +24,9 @@ compact: compact-build
 compact-build: $(COMPACT_FINAL_DB) $(COMPACT_DIR)/final/$(DESIGN)_slow.lib $(COMPACT_DIR)/final/$(DESIGN)_fast.lib
 
 compact-place: $(COMPACT_DIR)/place/$(DESIGN).odb
+
+# the routed slew ECO after the threshold swaps, outside the build (run 33)
+compact-route-eco: $(COMPACT_DIR)/route_eco/$(DESIGN).odb
 
 $(COMPACT_DIR)/floorplan/$(DESIGN).odb: $(COMPACT_NETLIST) $(COMPACT_FLOW_FILES) $(COMPACT_FLOW)/floorplan.tcl \
   flow/stages/floorplan.tcl signoff/$(DESIGN)_compact.limits.toml
@@ -59,7 +62,7 @@ $(COMPACT_DIR)/route_eco/$(DESIGN).odb: $(COMPACT_DIR)/vt_swap/$(DESIGN).odb flo
 	mkdir -p $(@D)
 	$(PIPEFAIL) $(COMPACT_OPENROAD) flow/stages/route_eco.tcl 2>&1 | tee $(@D)/route_eco.log
 
-$(COMPACT_FINAL_DB): $(COMPACT_DIR)/route_eco/$(DESIGN).odb flow/stages/finish.tcl
+$(COMPACT_FINAL_DB): $(COMPACT_DIR)/vt_swap/$(DESIGN).odb flow/stages/finish.tcl
 	mkdir -p $(@D)
 	$(PIPEFAIL) $(COMPACT_OPENROAD) flow/stages/finish.tcl 2>&1 | tee $(@D)/final.log
 

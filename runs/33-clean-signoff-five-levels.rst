@@ -4,7 +4,7 @@ Clean checkout: make signoff for five levels, and the compact slew ECO
 ``make signoff RECORD=1 THREADS=8`` ran in a fresh clone of commit ``34a8f99`` with an empty build folder and an empty home folder.
 That commit adds two things to the flow: the routed repair stage runs a round whenever an AXI input port buffer is not yet a delay cell, and the compact flow ends with a routed ECO of one ``repair_design`` pass after its threshold swaps (``flow/stages/route_eco.tcl``).
 The run started at 10:23:48.
-It did not finish: the kernel killed the compact router for want of memory at 16:14, and the B1 ECO was then stopped by hand so that the compact flow could be finished alone.
+It did not finish: the kernel killed the compact router for want of memory at 16:14, and the B1 ECO was then stopped by hand so that the compact flow could go on alone.
 
 Stage times
 -----------
@@ -68,6 +68,10 @@ Stage times
      - 15:42:11
      - 16:15:06
      - 33
+   * - compact routed ECO again, by hand, to its extracted judgement
+     - 16:15:40
+     - 17:02
+     - 46
 
 Both flows ran side by side with eight threads each on the machine's 15 cores, so each stage took about twice as long as alone: A0's detailed routing took 117 minutes against 47 in run 27, and the compact's 107 minutes against 52 in run 32.
 A CI run and the repair-stage trial under What did not run shared the machine for part of the time.
@@ -124,10 +128,20 @@ The script had let the compact flow run beside both jobs of a revision step, thr
 Commit ``4068b47`` holds every make target and parasitics run of ``make signoff`` to one of two slots, and waits while both are taken.
 That was checked only with stand-ins for make and signoff, which ran every step in order with at most two at once; it has not run on the real flow.
 
-To finish the compact level, the B1 ECO was stopped by hand at 16:15:34, which ended the revision steps after B0, and ``make compact-build`` was started again in the same clone at 16:15:40.
+To go on with the compact level, the B1 ECO was stopped by hand at 16:15:34, which ended the revision steps after B0, and ``make compact-build`` was started again in the same clone at 16:15:40.
 Make resumed at the routed ECO stage, since every earlier stage's database was in place.
-A script waited for it and was to start ``make compact-signoff RECORD=1`` with 14 threads once the views were written.
-The routed ECO was still in detailed routing when this record was written at 17:00, so the compact derivative has no new sign-off from this run, and its pending rows stand.
+The routed ECO ended its detailed routing with no violation at 16:55, and its extracted wires read far worse than the estimate::
+
+   flow:  2573 s  round 1: 2289 s, 1 cells changed or added, 0 removed, 2 nets routed again, setup -88.8 ps, hold 6.2 ps, 46 slew pins, 0 nets with violations
+   flow:  2575 s  swapped 1 drivers of pins over the slew limit, 45 pins over now
+   flow:  2578 s  after the ECO: setup -83.2 ps, hold 6.2 ps, 45 pins over the slew limit, 0 nets with violations
+
+The worst path still runs from the core reset synchronizer through the 78-load BUFx24 net (``u_packer/wire18081``) to a NOR2x1 gate of ``host_tx_data[322]``, which now takes 158 ps with 116 ps of output slew.
+Why one buffer made the extracted layout worse was not found.
+The build was stopped there, at 17:02, and neither its views nor its sign-off were made.
+
+This was the fourth attempt at the compact's timing, after the overflow of run 30, the padding of run 31 and the routed rounds of run 32, so the layout of run 32 stands as the best one.
+The route_eco stage stays in the tree as ``make compact-route-eco``, outside ``make compact-build``, which again writes its views from the threshold swaps and so rebuilds the layout of run 32.
 
 CI beside the run
 -----------------

@@ -351,8 +351,8 @@ Instances count standard cells without tap cells and macros.
      - 11,052
    * - :doc:`33-clean-signoff-five-levels`
      - ``34a8f99``
-     - clean ``make signoff`` of five levels: A0 and B0 SIGNOFF PASS with unchanged figures; the compact router killed for want of memory in its new routed ECO, B1 and C0 not built
-     - +4.6 (A0), +6.4 (B0); compact -43.9 at 889 ps before its ECO
+     - clean ``make signoff`` of five levels: A0 and B0 SIGNOFF PASS with unchanged figures; B1 and C0 not built after the compact router ran out of memory; the compact routed ECO, resumed by hand, made setup worse
+     - +4.6 (A0), +6.4 (B0); compact -43.9 at 889 ps before its ECO and -83.2 after it (flow's extraction)
      - 0 (A0, B0)
      - +5.8 (A0, B0, FF, every mode)
      - 0

@@ -51,8 +51,9 @@ set clock_cluster_size 16
 set clock_cluster_diameter 30
 
 # routed ECO after the threshold swaps
-# The swaps left 12 gate inputs on the 78-load reset net to the host egress gating at 324 ps
-# against 320 ps at FF, and that net's output paths 44 ps short (run 32). One repair_design pass
-# on the extracted wires splits it with one buffer, so the flow ends with that round.
+# flow/stages/route_eco.tcl splits the 78-load reset net to the host egress gating with one
+# repair_design buffer. On estimated wires that met setup at +7.3 ps (run 32), but once routed and
+# extracted the layout read -88.8 ps and 46 pins over the slew limit (run 33), so the final views
+# come from the threshold swaps and the stage runs only by its own target.
 set eco_slew_margin_pct 10
-set final_from_stage route_eco
+set final_from_stage vt_swap

@@ -65,7 +65,7 @@ The flow uses Yosys (with `read_slang`), OpenROAD and OpenSTA, Verilator, Icarus
 | `make b0` | the B0 timing ECO rounds on a copy of the signed-off A0 database, each with its views, whole sign-off at 889 ps, own checks and change count; `make b0-round ROUND=N` and `make b0-signoff ROUND=N` run one round's parts |
 | `make c0-read` | the B1 database read at 833 ps, setup at SS and hold at FF in each mode, one corner a session, with a trial of every threshold swap and the shortest period that B1 meets unchanged |
 | `make c0` | C0 from a built B1: its timing ECO rounds on a copy of the B1 database (`make c0-round C0_ROUND=N`, each checked by `make c0-round-check C0_ROUND=N` before the next), then the whole sign-off at 833 ps with the own checks and the change count (`make c0-signoff`) |
-| `make compact` | the compact derivative from B1's netlist: floorplan sized from the die limit, placement, clock tree, routing, repair, threshold swaps, a routed slew repair after the swaps, and views (`make compact-build`), then its whole sign-off at 889 ps with the own checks (`make compact-signoff`); `make compact-read` reads the placed design at global route |
+| `make compact` | the compact derivative from B1's netlist: floorplan sized from the die limit, placement, clock tree, routing, repair, threshold swaps and views (`make compact-build`), then its whole sign-off at 889 ps with the own checks (`make compact-signoff`); `make compact-read` reads the placed design at global route |
 | `make signoff` | A0's flow and, beside it, B1's netlist and the compact flow; then each revision's whole `signoff` run and own checks beside the next revision's ECO (A0 beside the B0 round, B0 beside the B1 ECO, B1 beside the C0 rounds), C0's last, and the compact sign-off when its flow ends; `RECORD=1` writes runs/signoff.csv for all five |
 | `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF for each corner and the constraints of each mode, for A0, B0, B1, C0 and the compact derivative in build/handoff/a0, b0, b1, c0 and compact |
 | `make ci` | what CI runs, in three lanes side by side: `signoff` lock, design, bench, mutants and coverage for A0 and, on the patched tree, for B1; the flow through global placement, `signoff run --early` of A0 and of B0 on the placed database, and the floorplan check with its bad-input case; and B1 synthesis, the compact floorplan and global placement with the floorplan check held to the compact outline, `signoff run --early` of the compact derivative on its placement and of B1 and C0 on B1's netlist, and the compact bad-input case |
@@ -93,8 +93,8 @@ Make `build/` a link to a cache folder before long runs, since a run rewrites it
 
 ## Open
 
-- The compact derivative is not signed off: output setup at SS misses by 44.3 ps on 47 host egress outputs and 12 pins exceed the slew limit at FF, all on the reset fan-out from the core reset synchronizer, which the routed repair rounds of run 32 made worse each time (signoff/pending). Three attempts were made (runs 30 to 32). The flow now ends with a routed ECO of one `repair_design` pass, which splits that net with one buffer, as a probe on run 32's database did with setup at +7.3 ps on estimated wires. Its first build (run 33) was killed for want of memory in that ECO's detailed routing, so it has no sign-off yet.
-- `make signoff` for all five levels has not finished from a clean checkout. In run 33 A0 and B0 gave SIGNOFF PASS with their committed figures, the compact router ran out of memory beside a sign-off and the B1 ECO, and B1 and C0 were not built. The script now holds its jobs to two at once, which was checked only with stand-ins. Release 1.3 has not been made.
+- The compact derivative is not signed off: output setup at SS misses by 44.3 ps on 47 host egress outputs and 12 pins exceed the slew limit at FF, all on the reset fan-out from the core reset synchronizer, which the routed repair rounds of run 32 made worse each time (signoff/pending). Three attempts were made (runs 30 to 32). A fourth attempt, a routed ECO of one `repair_design` pass after the threshold swaps, which a probe on run 32's database had read at +7.3 ps on estimated wires, read -88.8 ps and 46 slew pins once routed and extracted (run 33). That stage, flow/stages/route_eco.tcl, stays in the tree outside the build (`make compact-route-eco`, part of the build at commit `34a8f99`), and `make compact-build` again ends with the threshold swaps, whose layout of run 32 is the best one.
+- `make signoff` for all five levels has not finished from a clean checkout. In run 33 A0 and B0 gave SIGNOFF PASS with their committed figures, the compact router ran out of memory beside a sign-off and the B1 ECO, and B1 and C0 were not built, so the compact level was finished by hand. The script now holds its jobs to two at once, which was checked only with stand-ins. Release 1.3 has not been made.
 - The repair stage now runs a round on a layout that meets every bar at round 0, to make its AXI input buffers delay cells, but no such layout has been through it yet: every layout of run 33 missed setup at round 0.
 - Two M5 straps beside the header queue lowered the compact's grid estimate from 3.91% to 2.16% on VDD, but their layout was stopped in routing, so they are not in the scripts (run 32).
 - The clock-pin slew at TT (59.9 ps against 60 ps) and the port-register offset at SS (28.5 ps against 30 ps) have little margin in A0, B0, B1 and C0, because B0, B1 and C0 keep the A0 tree.
