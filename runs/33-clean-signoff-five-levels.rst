@@ -143,6 +143,23 @@ The build was stopped there, at 17:02, and neither its views nor its sign-off we
 This was the fourth attempt at the compact's timing, after the overflow of run 30, the padding of run 31 and the routed rounds of run 32, so the layout of run 32 stands as the best one.
 The route_eco stage stays in the tree as ``make compact-route-eco``, outside ``make compact-build``, which again writes its views from the threshold swaps and so rebuilds the layout of run 32.
 
+Repair stage on a layout that needs no round (partial)
+-------------------------------------------------------
+
+A copy of A0's repaired database from this run was given back the masters that the route stage had given its 35 AXI input port buffers (BUFx2 in place of the delay cells), in one routed round of the same library code, and saved as the route stage of a scratch folder.
+That layout meets every bar of the repair stage once extracted::
+
+   flow:  1556 s  prepared: setup 4.6 ps, hold 5.8 ps, 0 slew pins, 0 nets with violations
+
+Before commit ``34a8f99`` the repair stage would have run no round on it and kept the plain buffers.
+The repair stage of that commit, run on it with 12 threads, started a round for the swap alone, with no repair command, since the log has no RSZ line::
+
+   flow:   280 s  round 1: setup 4.6 ps, hold 5.8 ps, 0 pins over the slew limit, 0 nets with violations
+   flow:   301 s  round 1 changed or added 35 cells, removed 0, destroyed the wires of 70 of 70 changed nets
+
+The trial was still routing that round at 17:40, when this record was written, so its extracted judgement, its final views and the sign-off's hold in shift and capture at FF were not reached.
+Two earlier tries, beside the clean run, were stopped by a memory guard at 15:16 and 16:05 before their first routing ended.
+
 CI beside the run
 -----------------
 
@@ -152,5 +169,5 @@ What did not run
 ----------------
 
 - B1 and C0 were not built or signed off in this run, so the five-level ``make signoff`` from a clean checkout is still open, as are its stage times and memory peak with the two-slot script.
-- The repair stage's new round for a layout that needs none was not exercised here, because every layout of this run missed setup at round 0 and took the same rounds as before. A trial on a copy of A0's repaired database, with its AXI input buffers put back to their routed masters, was stopped twice by a memory guard before its first routing ended (15:16 and 16:05), and has no result.
+- The repair stage's new round for a layout that needs none was not exercised by the clean run, because every layout of it missed setup at round 0 and took the same rounds as before. The trial below reached only the routing of that round.
 - Release 1.3 was not made.
