@@ -159,6 +159,7 @@ The repair stage of that commit, run on it with 12 threads, started a round for 
 
 The trial was still routing that round at 17:40, when this record was written, so its extracted judgement, its final views and the sign-off's hold in shift and capture at FF were not reached.
 Two earlier tries, beside the clean run, were stopped by a memory guard at 15:16 and 16:05 before their first routing ended.
+The repair stage was run again on the same copy, to its end and the sign-off's slack, in :doc:`34-repair-without-round`.
 
 CI beside the run
 -----------------

@@ -359,5 +359,15 @@ Instances count standard cells without tap cells and macros.
      - 0 (A0, B0 deck and router)
      - 81,064 (A0, B0)
      - 11,170 (A0, B0)
+   * - :doc:`34-repair-without-round`
+     - ``0f69f1b``
+     - repair stage, threshold swaps and final views on a copy of A0 with its 35 AXI port buffers set back to plain buffers, then sign-off parasitics and slack: one swap-only round, slack PASS
+     - +4.6
+     - 0
+     - +5.8 (FF, every mode); AXI inputs +19.0 in shift and capture at FF
+     - 0
+     - 0 (router)
+     - not counted
+     - not counted
 
 The B0 rounds have a table of their own in :doc:`b0-rounds`, and the C0 rounds in :doc:`c0-rounds`.
