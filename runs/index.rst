@@ -369,5 +369,15 @@ Instances count standard cells without tap cells and macros.
      - 0 (router)
      - not counted
      - not counted
+   * - :doc:`35-signoff-resumed-b1-c0`
+     - ``0f69f1b``
+     - ``make signoff`` resumed in the checkout of run 33: A0, B0, B1 and C0 SIGNOFF PASS with every own check and unchanged figures; compact OPEN as in run 32
+     - +4.6 (A0), +6.4 (B0), +6.3 (B1), +5.0 (C0); compact -44.3 at 889 ps
+     - 0 (A0 to C0)
+     - +5.8 (A0 to C0, FF, every mode)
+     - 0
+     - 0 (deck and router)
+     - not counted
+     - 11,170 (A0, B0), 11,182 (B1, C0)
 
 The B0 rounds have a table of their own in :doc:`b0-rounds`, and the C0 rounds in :doc:`c0-rounds`.

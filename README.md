@@ -94,7 +94,7 @@ Make `build/` a link to a cache folder before long runs, since a run rewrites it
 ## Open
 
 - The compact derivative is not signed off: output setup at SS misses by 44.3 ps on 47 host egress outputs and 12 pins exceed the slew limit at FF, all on the reset fan-out from the core reset synchronizer, which the routed repair rounds of run 32 made worse each time (signoff/pending). Three attempts were made (runs 30 to 32). A fourth attempt, a routed ECO of one `repair_design` pass after the threshold swaps, which a probe on run 32's database had read at +7.3 ps on estimated wires, read -88.8 ps and 46 slew pins once routed and extracted (run 33). That stage, flow/stages/route_eco.tcl, stays in the tree outside the build (`make compact-route-eco`, part of the build at commit `34a8f99`), and `make compact-build` again ends with the threshold swaps, whose layout of run 32 is the best one.
-- `make signoff` for all five levels has not finished from a clean checkout. In run 33 A0 and B0 gave SIGNOFF PASS with their committed figures, the compact router ran out of memory beside a sign-off and the B1 ECO, and B1 and C0 were not built, so the compact level was finished by hand. The script now holds its jobs to two at once, which was checked only with stand-ins. Release 1.3 has not been made.
+- `make signoff` for all five levels has not run from a clean checkout to its end in one go. In run 33 A0 and B0 gave SIGNOFF PASS with their committed figures, the compact router ran out of memory beside a sign-off and the B1 ECO, and B1 and C0 were not built. The same command, resumed in that checkout and build folder at commit `0f69f1b` with the script's two job slots, rebuilt B1 and C0 from run 33's databases in 5 h 10 min with a peak of 34.6 GB, gave SIGNOFF PASS with every own check for A0, B0, B1 and C0, and rewrote runs/signoff.csv byte for byte, the compact level OPEN as in run 32 (run 35). Release 1.3 has not been made.
 - The repair stage runs a round on a layout that meets every bar at round 0, to make its AXI input port buffers delay cells. No layout of the build meets every bar at round 0, so this was shown on a copy of A0 with its 35 port buffers set back to plain buffers: one round swapped exactly those, and sign-off's slack check passed, with the AXI inputs at +19.0 ps of hold in shift and capture at FF (run 34). That copy did not get the whole sign-off.
 - Two M5 straps beside the header queue lowered the compact's grid estimate from 3.91% to 2.16% on VDD, but their layout was stopped in routing, so they are not in the scripts (run 32).
 - The clock-pin slew at TT (59.9 ps against 60 ps) and the port-register offset at SS (28.5 ps against 30 ps) have little margin in A0, B0, B1 and C0, because B0, B1 and C0 keep the A0 tree.
