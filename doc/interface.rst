@@ -416,9 +416,9 @@ Credits
 -------
 
 When the core starts running it grants ``REQ_LIMIT`` request credits and ``SNP_LIMIT`` snoop credits, at most 15 in a cycle, and afterwards one credit for every freed tag, of the tag's credit class.
-If no tag is freed before the last of them, granting the limits takes ceil(``REQ_LIMIT``/15) + ceil(``SNP_LIMIT``/15) cycles from the first grant, which is 52 cycles for a full pool of 768, 69 for 1,024 credits of one class and 70 for 512 of each.
+If no tag is freed before the last of them, granting the limits takes ceil(``REQ_LIMIT``/15) + ceil(``SNP_LIMIT``/15) cycles from the first grant, which is 52 cycles for 768 credits of one class, 69 for 1,024 credits of one class and 70 for 512 of each.
 Once the limits have been granted, the credit of a freed tag is granted at most three cycles after the response of the lookup that frees it, and at most two cycles after it while the other class has no credit waiting.
-The order of grants between the classes is free, and so is how they are split into cycles.
+The order of grants between the classes is free, and so, within these bounds, is how they are split into cycles.
 The fabric must not send a REQ or BISNP without a credit of its class.
 
 Configuration
